@@ -31,7 +31,7 @@ cts-part:
 	$(LEVEL_FLOW) LEVEL=frm_part cts
 
 route-part:
-	$(LEVEL_FLOW) LEVEL=frm_part grt route
+	$(LEVEL_FLOW) LEVEL=frm_part grt route eco
 
 finish-part:
 	$(LEVEL_FLOW) LEVEL=frm_part final

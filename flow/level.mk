@@ -95,7 +95,7 @@ place: dpl
 # Clock tree, routing and finish
 # ============================================================================
 
-.PHONY: cts grt route final gds views $(foreach stage,dpl cts grt route final,timing-$(stage))
+.PHONY: cts grt route eco final gds views $(foreach stage,dpl cts grt route eco final,timing-$(stage))
 
 # Stages from the tree on open both corners
 CORNER_FILES = $(VIEW_FILES) $(FAST_LIB_FILES) $(SDC_FILE) $(OPENROAD_SCRIPT) \
@@ -104,6 +104,7 @@ CORNER_FILES = $(VIEW_FILES) $(FAST_LIB_FILES) $(SDC_FILE) $(OPENROAD_SCRIPT) \
 CTS_VARS     = $(sort $(filter CTS_% SPARE_% PLACE_MAX_%,$(.VARIABLES)))
 GRT_VARS     = $(sort $(filter GRT_% DECAP_% PLACE_MAX_%,$(.VARIABLES)))
 ROUTE_VARS   = $(sort $(filter ROUTE_%,$(.VARIABLES)))
+ECO_VARS     = $(sort $(filter ECO_% ROUTE_% PLACE_MAX_%,$(.VARIABLES)))
 FINAL_VARS   = $(sort $(filter FINAL_% SPARE_%,$(.VARIABLES)))
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/dpl/$(LEVEL).odb FORCE
@@ -112,13 +113,17 @@ $(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(LEVEL).odb FORCE
 	$(call stamp,$(BUILD)/cts/$(LEVEL).odb flow/scripts/global_route.tcl $(CORNER_FILES),$(GRT_VARS),openroad -version)
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/$(LEVEL).odb FORCE
 	$(call stamp,$(BUILD)/grt/$(LEVEL).odb flow/scripts/route.tcl $(CORNER_FILES),$(ROUTE_VARS),openroad -version)
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(LEVEL).odb FORCE
-	$(call stamp,$(BUILD)/route/$(LEVEL).odb flow/scripts/finish.tcl $(CORNER_FILES),$(FINAL_VARS),openroad -version)
+# The repair after routing reads the parasitics that timing-route extracted
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(LEVEL).odb $(BUILD)/route/timing.rpt FORCE
+	$(call stamp,$(BUILD)/route/$(LEVEL).odb $(BUILD)/route/$(LEVEL)_func.spef flow/scripts/eco.tcl $(CORNER_FILES),$(ECO_VARS),openroad -version)
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(LEVEL).odb FORCE
+	$(call stamp,$(BUILD)/eco/$(LEVEL).odb flow/scripts/finish.tcl $(CORNER_FILES),$(FINAL_VARS),openroad -version)
 
 $(eval $(call openroad_stage,cts,flow/scripts/cts.tcl,$(BUILD)/dpl/$(LEVEL).odb))
 $(eval $(call openroad_stage,grt,flow/scripts/global_route.tcl,$(BUILD)/cts/$(LEVEL).odb))
 $(eval $(call openroad_stage,route,flow/scripts/route.tcl,$(BUILD)/grt/$(LEVEL).odb))
-$(eval $(call openroad_stage,final,flow/scripts/finish.tcl,$(BUILD)/route/$(LEVEL).odb))
+$(eval $(call openroad_stage,eco,flow/scripts/eco.tcl,$(BUILD)/route/$(LEVEL).odb))
+$(eval $(call openroad_stage,final,flow/scripts/finish.tcl,$(BUILD)/eco/$(LEVEL).odb))
 
 # Slack of every mode at both corners, one session per mode
 $(BUILD)/%/timing.sha: $(BUILD)/%/$(LEVEL).odb FORCE
@@ -138,7 +143,7 @@ $(BUILD)/$(1)/timing.rpt: $(BUILD)/$(1)/timing.sha
 timing-$(1): $(BUILD)/$(1)/timing.rpt
 endef
 
-$(foreach stage,dpl cts grt route final,$(eval $(call stage_timing,$(stage))))
+$(foreach stage,dpl cts grt route eco final,$(eval $(call stage_timing,$(stage))))
 
 # Stream of the final database with the kit's layer map.  The technology
 # file's LEF paths count from the DEF's folder, so KLayout runs there.
@@ -187,6 +192,7 @@ views: $(VIEWS)/$(LEVEL).lef
 cts: timing-cts
 grt: timing-grt
 route: timing-route
+eco: timing-eco
 final: timing-final
 gds: $(BUILD)/final/$(LEVEL).gds
 

@@ -126,4 +126,10 @@ export DECAP_ROW_PCT          = 75
 
 export ROUTE_END_ITERATION  = 64
 export ROUTE_ANTENNA_ROUNDS = 3
+export ECO_SETUP_MARGIN_NS  = 0.3
+export ECO_HOLD_MARGIN_NS   = 0.05
+export ECO_SLEW_MARGIN_PCT  = 20
+export ECO_CAP_MARGIN_PCT   = 20
+export ECO_WEAK_SLEW_NS     = 1.5
+export ECO_WEAK_BUFFER      = sg13g2_buf_8
 export FINAL_FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -10,6 +10,14 @@ set dbu    [$block getDbUnitsPerMicron]
 set output [file rootname $::env(STAGE_OUTPUT)]
 set folder [file dirname $::env(STAGE_OUTPUT)]
 
+# The spare tie nets take a suffix, because Verilog keeps nets and
+# instances in one name space
+foreach net [$block getNets] {
+  if {[regexp {^spare_\d+_tie\d+$} [$net getName]]} {
+    $net rename [$net getName]_net
+  }
+}
+
 # Fill and supplies
 filler_placement $::env(FINAL_FILL_CELLS)
 global_connect
