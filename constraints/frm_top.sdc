@@ -58,7 +58,7 @@ if {!$shift} {
 # ============================================================================
 
 # thru_clk is asynchronous to core_clk, and no path joins the two domains: the
-# through bus is its only logic and chain 59 alone holds its registers.
+# through bus is its only logic and chain 61 alone holds its registers.
 set thru_period [expr {$shift ? 40.0 : 12.8601}]
 
 create_clock -name thru_clk -period $thru_period [get_ports thru_clk]
@@ -156,11 +156,11 @@ set_input_delay  {*}$thru_outside -min 0.0              $thru_in
 set_output_delay {*}$thru_outside -max $thru_out_budget $thru_out
 set_output_delay {*}$thru_outside -min 0.0              $thru_out
 
-# Scan chains and test controls; chain 59 holds the thru_clk registers
-set core_scan_in  [get_ports -filter "full_name != scan_in\[59\]"  {scan_in[*] scan_en test_mode}]
-set core_scan_out [get_ports -filter "full_name != scan_out\[59\]" scan_out[*]]
-set thru_scan_in  [get_ports scan_in[59]]
-set thru_scan_out [get_ports scan_out[59]]
+# Scan chains and test controls; chain 61 holds the thru_clk registers
+set core_scan_in  [get_ports -filter "full_name != scan_in\[61\]"  {scan_in[*] scan_en test_mode}]
+set core_scan_out [get_ports -filter "full_name != scan_out\[61\]" scan_out[*]]
+set thru_scan_in  [get_ports scan_in[61]]
+set thru_scan_out [get_ports scan_out[61]]
 set_input_delay  {*}$core_outside -max $test_budget $core_scan_in
 set_input_delay  {*}$core_outside -min 0.0          $core_scan_in
 set_output_delay {*}$core_outside -max $test_budget $core_scan_out

@@ -85,7 +85,7 @@ reason for none, and the testbench run or sign-off check that covers it.
      - ``add_ready`` and ``add_accept`` re-initialize the credit loop.
      - ``test=addbus``
    * - R9
-     - Ingress, AXI4-Lite, clocks, resets and 60 scan ports need about
+     - Ingress, AXI4-Lite, clocks, resets and 62 scan ports need about
        231 of 250 tracks in the north channel.
      - blocks routing
      - Scan and test pins are on the south edge, and AXI4-Lite wiring

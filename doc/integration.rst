@@ -219,13 +219,13 @@ taps. A chip TopMetal2 wire wider than
 4. Test
 =======
 
-The block has 60 scan chains on the south edge, shifted at 25 MHz.
+The block has 62 scan chains on the south edge, shifted at 25 MHz.
 Chains 0 to 47 pass straight from the top's ports into the partitions,
-chains 48 to 58 hold the top's ``core_clk`` registers, including the
-AXI4-Lite ones, and chain 59 holds the ``thru_clk`` registers
+chains 48 to 60 hold the top's ``core_clk`` registers, including the
+AXI4-Lite ones, and chain 61 holds the ``thru_clk`` registers
 (specification section 7). As placed, every partition chain holds 309
-flip-flops, chains 48 to 58 hold 527 or 528 and chain 59 holds 146, so
-one load takes 528 shift cycles. The placement stage writes each
+flip-flops, chains 48 to 60 share the top's 5,973 ``core_clk`` flip-flops
+(459 or 460 each) and chain 61 holds 146, so one load takes 460 shift cycles. The placement stage writes each
 chain's length and last flip-flop to ``build/LEVEL/gpl/scan_chains.rpt``.
 
 ``scan_en`` and ``test_mode`` are high throughout the shift, and low in

@@ -35,9 +35,9 @@ s_axi_aclk      out   1                        forwarded AXI4-Lite clock, 66.5 M
 s_axi_aresetn   in    1     async              AXI4-Lite reset, active low
 scan_en         in    1     shift      16 ns   scan shift enable
 test_mode       in    1     shift      16 ns   opens the clock gates, bypasses the synchronizers
-scan_in         in    60    shift      16 ns   chain inputs: 12k to 12k+11 partition k, 48 to 58
-                                               top core, 59 top through bus
-scan_out        out   60    shift      16 ns   chain outputs, numbered as ``scan_in``
+scan_in         in    62    shift      16 ns   chain inputs: 12k to 12k+11 partition k, 48 to 60
+                                               top core, 61 top through bus
+scan_out        out   62    shift      16 ns   chain outputs, numbered as ``scan_in``
 =============== ===== ===== ========== ======= =================================================
 
 ``scan_en`` and ``test_mode`` are 0 in ``func`` and ``mbist``.

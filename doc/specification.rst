@@ -1006,11 +1006,11 @@ gives the chains and their ports.
 Level       Chains   Domain                     Scan ports
 =========== ======== ========================== ====================
 frm_part    12       ``core_clk``               partition k: 12k to 12k+11
-frm_top     11       ``core_clk``, ``axi_clk``  48 to 58
-frm_top     1        ``thru_clk``               59
+frm_top     13       ``core_clk``, ``axi_clk``  48 to 60
+frm_top     1        ``thru_clk``               61
 =========== ======== ========================== ====================
 
-The top has 60 scan inputs and 60 scan outputs on the south edge,
+The top has 62 scan inputs and 62 scan outputs on the south edge,
 shifted at 25 MHz. The AXI registers share the core chains, because
 ``test_mode`` opens the divider's gate and they are clocked by
 ``core_clk`` during shift.

@@ -11,7 +11,7 @@ package frm_pkg;
   localparam int CHAN_W     = 4;
   localparam int GCHAN_W    = 6;
   localparam int SCAN_PART  = 12;
-  localparam int SCAN_TOP   = 60;
+  localparam int SCAN_TOP   = 62;
 
   // Hunt context
   localparam int HUNT_WORDS = 21;

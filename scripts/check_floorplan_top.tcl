@@ -7,11 +7,11 @@
 set channel_max_um   60.0
 set top_signal_layer Metal5
 set partitions       {u_part0 R0 u_part1 MY u_part2 MX u_part3 R180}
-set scan_chains      60
+set scan_chains      62
 set part_chains      12
 set scan_clocks      {48 core_clk 49 core_clk 50 core_clk 51 core_clk 52 core_clk
                       53 core_clk 54 core_clk 55 core_clk 56 core_clk 57 core_clk
-                      58 core_clk 59 thru_clk}
+                      58 core_clk 59 core_clk 60 core_clk 61 thru_clk}
 set scan_max_length  500
 set scan_length_margin 0.1
 set sync_first_stage meta

@@ -51,7 +51,7 @@ modes  = ["func", "mbist"]
 reason = "outside reset pins, each asserted and released through a two-stage synchronizer of its own domain"
 
 # Scan flops replace the plain ones after synthesis, and the top's own chains
-# 48 to 59 are stitched by location after global placement, where the RTL
+# 48 to 61 are stitched by location after global placement, where the RTL
 # ties their scan_out low.  Chains 0 to 47 come out of the partitions, whose
 # RTL ties them low too.
 [[inserted]]

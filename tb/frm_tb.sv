@@ -97,8 +97,8 @@ module frm_tb;
   logic [71:0] thru_out_data;
   logic        scan_en;
   logic        test_mode;
-  logic [59:0] scan_in;
-  logic [59:0] scan_out;
+  logic [61:0] scan_in;
+  logic [61:0] scan_out;
 
   frm_top dut (
     .core_clk      (core_clk),

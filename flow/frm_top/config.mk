@@ -75,7 +75,7 @@ export SCAN_MAX_LENGTH       = 500
 # Clock port, first chain and number of chains, for each clock.  Chains 0 to
 # 47 run through the partitions and are wired in the RTL.  The first stage of
 # frm_sync and frm_rst_sync is the register named meta.
-export SCAN_CHAINS           = core_clk 48 11 thru_clk 59 1
+export SCAN_CHAINS           = core_clk 48 13 thru_clk 61 1
 export SCAN_SYNC_FIRST_STAGE = meta
 
 # ============================================================================

@@ -8,7 +8,7 @@
 module frm_scan_tb;
 
 `ifdef SCAN_TOP
-  localparam int CHAINS = 60;
+  localparam int CHAINS = 62;
 `else
   localparam int CHAINS = 12;
 `endif
