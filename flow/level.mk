@@ -7,6 +7,7 @@ LEVEL ?= frm_part
 include flow/$(LEVEL)/config.mk
 
 export FRM_ROOT
+export LEVEL
 export NUM_CORES ?= 4
 export TMPDIR    := /tmp
 
@@ -32,6 +33,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(LEVEL): $(@D) restarts"; fi
 endef
 
+# A level's own additions to a shared stage
+hooks = $(wildcard flow/$(LEVEL)/hooks/$(1)_*.tcl)
+
 VIEW_FILES      = $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(BLOCK_LEFS) $(BLOCK_LIBS)
 OPENROAD_SCRIPT = $(FRM_ROOT)/flow/scripts/open.tcl
 SYNTH_VARS      = DESIGN_NAME VERILOG_FILES LIB_FILES ADDITIONAL_LIBS \
@@ -48,9 +52,9 @@ $(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/$(LEVEL).odb FORCE
 $(BUILD)/pdn/inputs.sha: $(BUILD)/scan/$(LEVEL).odb FORCE
 	$(call stamp,$(BUILD)/scan/$(LEVEL).odb flow/$(LEVEL)/pdn.tcl $(OPENROAD_SCRIPT) $(VIEW_FILES),$(filter PDN_%,$(.VARIABLES)),openroad -version)
 $(BUILD)/gpl/inputs.sha: $(BUILD)/pdn/$(LEVEL).odb FORCE
-	$(call stamp,$(BUILD)/pdn/$(LEVEL).odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(OPENROAD_SCRIPT) $(VIEW_FILES) $(SDC_FILE),$(filter PLACE_% SCAN_%,$(.VARIABLES)),openroad -version)
+	$(call stamp,$(BUILD)/pdn/$(LEVEL).odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(call hooks,gpl) $(OPENROAD_SCRIPT) $(VIEW_FILES) $(SDC_FILE),$(filter PLACE_% SCAN_%,$(.VARIABLES)),openroad -version)
 $(BUILD)/dpl/inputs.sha: $(BUILD)/gpl/$(LEVEL).odb FORCE
-	$(call stamp,$(BUILD)/gpl/$(LEVEL).odb flow/scripts/detail_place.tcl $(OPENROAD_SCRIPT) $(VIEW_FILES) $(SDC_FILE),$(filter PLACE_%,$(.VARIABLES)),openroad -version)
+	$(call stamp,$(BUILD)/gpl/$(LEVEL).odb flow/scripts/detail_place.tcl $(call hooks,dpl) $(OPENROAD_SCRIPT) $(VIEW_FILES) $(SDC_FILE),$(filter PLACE_%,$(.VARIABLES)),openroad -version)
 $(BUILD)/%/checks.sha: $(BUILD)/%/$(LEVEL).odb FORCE
 	$(call stamp,$(BUILD)/$*/$(LEVEL).odb flow/scripts/check_stage.tcl $(OPENROAD_SCRIPT) $(VIEW_FILES) $(SDC_FILE),,openroad -version)
 
@@ -108,16 +112,16 @@ ECO_VARS     = $(sort $(filter ECO_% ROUTE_% PLACE_MAX_%,$(.VARIABLES)))
 FINAL_VARS   = $(sort $(filter FINAL_% SPARE_%,$(.VARIABLES)))
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/dpl/$(LEVEL).odb FORCE
-	$(call stamp,$(BUILD)/dpl/$(LEVEL).odb flow/scripts/cts.tcl flow/scripts/spare_cells.tcl $(CORNER_FILES),$(CTS_VARS),openroad -version)
+	$(call stamp,$(BUILD)/dpl/$(LEVEL).odb flow/scripts/cts.tcl $(call hooks,cts) flow/scripts/spare_cells.tcl $(CORNER_FILES),$(CTS_VARS),openroad -version)
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(LEVEL).odb FORCE
-	$(call stamp,$(BUILD)/cts/$(LEVEL).odb flow/scripts/global_route.tcl $(CORNER_FILES),$(GRT_VARS),openroad -version)
+	$(call stamp,$(BUILD)/cts/$(LEVEL).odb flow/scripts/global_route.tcl $(call hooks,grt) $(CORNER_FILES),$(GRT_VARS),openroad -version)
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/$(LEVEL).odb FORCE
-	$(call stamp,$(BUILD)/grt/$(LEVEL).odb flow/scripts/route.tcl $(CORNER_FILES),$(ROUTE_VARS),openroad -version)
+	$(call stamp,$(BUILD)/grt/$(LEVEL).odb flow/scripts/route.tcl $(call hooks,route) $(CORNER_FILES),$(ROUTE_VARS),openroad -version)
 # The repair after routing reads the parasitics that timing-route extracted
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(LEVEL).odb $(BUILD)/route/timing.rpt FORCE
-	$(call stamp,$(BUILD)/route/$(LEVEL).odb $(BUILD)/route/$(LEVEL)_func.spef flow/scripts/eco.tcl $(CORNER_FILES),$(ECO_VARS),openroad -version)
+	$(call stamp,$(BUILD)/route/$(LEVEL).odb $(BUILD)/route/$(LEVEL)_func.spef flow/scripts/eco.tcl $(call hooks,eco) $(CORNER_FILES),$(ECO_VARS),openroad -version)
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(LEVEL).odb FORCE
-	$(call stamp,$(BUILD)/eco/$(LEVEL).odb flow/scripts/finish.tcl $(CORNER_FILES),$(FINAL_VARS),openroad -version)
+	$(call stamp,$(BUILD)/eco/$(LEVEL).odb flow/scripts/finish.tcl $(call hooks,final) $(CORNER_FILES),$(FINAL_VARS),openroad -version)
 
 $(eval $(call openroad_stage,cts,flow/scripts/cts.tcl,$(BUILD)/dpl/$(LEVEL).odb))
 $(eval $(call openroad_stage,grt,flow/scripts/global_route.tcl,$(BUILD)/cts/$(LEVEL).odb))

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(FRM_ROOT)/flow/scripts/open_corners.tcl
+level_hook pre
 
 # Rows left in a narrow gap between two stacked macros are removed, and
 # their cells move out.  Nets from such a row can only leave sideways, and
@@ -86,5 +87,7 @@ global_connect
 
 estimate_parasitics -placement
 report_corners cts
+
+level_hook post
 
 write_db $::env(STAGE_OUTPUT)

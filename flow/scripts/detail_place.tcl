@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(FRM_ROOT)/flow/scripts/open.tcl
+level_hook pre
 read_constraints func
 
 # Slew, capacitance and fanout limits, then setup with ideal clocks.  Hold
@@ -18,5 +19,7 @@ global_connect
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
 optimize_mirroring
 check_placement -verbose
+
+level_hook post
 
 write_db $::env(STAGE_OUTPUT)

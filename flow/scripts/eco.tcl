@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(FRM_ROOT)/flow/scripts/open_corners.tcl
+level_hook pre
 set ::clock_tree_built 1
 set block   [ord::get_db_block]
 set reports [file dirname $::env(STAGE_OUTPUT)]
@@ -162,5 +163,7 @@ check_placement -verbose
 if {![design_is_routed]} {
   utl::error FLW 50 "unrouted nets remain after the repair"
 }
+
+level_hook post
 
 write_db $::env(STAGE_OUTPUT)

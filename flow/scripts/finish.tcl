@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(FRM_ROOT)/flow/scripts/open.tcl
+level_hook pre
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -144,6 +145,8 @@ if {$farthest > $::env(SPARE_DISTANCE_MAX_UM)} {
 
 # The database and DEF are written before any extraction, which would drop
 # the router's patches.
+level_hook post
+
 write_db  $::env(STAGE_OUTPUT)
 write_def $output.def
 write_verilog $output.v

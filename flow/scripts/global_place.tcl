@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(FRM_ROOT)/flow/scripts/open.tcl
+level_hook pre
 read_constraints func
 
 # One buffer at each switching port
@@ -17,5 +18,7 @@ global_placement -density $::env(PLACE_DENSITY) \
 
 # Scan chains by location
 source $::env(FRM_ROOT)/flow/scripts/scan_stitch.tcl
+
+level_hook post
 
 write_db $::env(STAGE_OUTPUT)

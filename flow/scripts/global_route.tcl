@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(FRM_ROOT)/flow/scripts/open_corners.tcl
+level_hook pre
 set ::clock_tree_built 1
 read_constraints func
 
@@ -112,5 +113,7 @@ check_placement -verbose
 
 estimate_parasitics -global_routing
 report_corners grt
+
+level_hook post
 
 write_db $::env(STAGE_OUTPUT)

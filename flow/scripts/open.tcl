@@ -50,3 +50,16 @@ proc read_constraints {mode} {
     utl::error FLW 1 "$::env(SDC_FILE) in $mode: $misses names match nothing"
   }
 }
+
+# Level hooks
+# A level may add its own steps to a shared stage in
+# flow/LEVEL/hooks/STAGE_pre.tcl (after opening) and STAGE_post.tcl (before
+# the database is written).
+proc level_hook {when} {
+  set stage [file tail [file dirname $::env(STAGE_OUTPUT)]]
+  set hook  $::env(FRM_ROOT)/flow/$::env(LEVEL)/hooks/${stage}_$when.tcl
+  if {[file exists $hook]} {
+    puts "Level hook $hook"
+    uplevel #0 [list source $hook]
+  }
+}

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(FRM_ROOT)/flow/scripts/open_corners.tcl
+level_hook pre
 set reports [file dirname $::env(STAGE_OUTPUT)]
 
 if {![grt::have_routes]} {
@@ -28,5 +29,7 @@ if {![design_is_routed]} {
   utl::error FLW 31 "unrouted nets remain"
 }
 report_design_area
+
+level_hook post
 
 write_db $::env(STAGE_OUTPUT)
