@@ -40,22 +40,174 @@ test-scan-shift: place-part
 	scripts/scan_shift_selftest.sh
 
 # ============================================================================
+# Final-layout checks
+# ============================================================================
+
+# Final folders of both levels.  A frozen copy can stand in for either
+# (make decap-part CHECK_PART_FINAL=build/part_r05).
+CHECK_PART_FINAL ?= $(PART)/final
+CHECK_TOP_FINAL  ?= $(TOP)/final
+CHECK_OUT         = build/checks
+CHECK_ROAD        = openroad -exit -no_init -no_splash -threads 1
+PYTHON_EXE       ?= python3
+
+# The top linked with its four partitions, or FLAT_TOP=frm_part for the
+# partition alone
+FLAT_TOP ?= frm_top
+
+.PHONY: flat-timing tm2-spacing-part tm2-spacing-top spares-part spares-top decap-part decap-top
+
+flat-timing:
+	FLAT_TOP=$(FLAT_TOP) FLAT_PART_DIR=$(CHECK_PART_FINAL) FLAT_TOP_DIR=$(CHECK_TOP_FINAL) \
+	  FLAT_OUT=$(CHECK_OUT)/flat_timing sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+tm2-spacing-part:
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECK_PART_FINAL)/frm_part.gds
+
+# The hand-off GDS, merged with the partitions
+tm2-spacing-top:
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECK_TOP_FINAL)/frm_top_filled.gds
+
+spares-part:
+	CHECK_DATABASE=$(CHECK_PART_FINAL)/frm_part.odb $(CHECK_ROAD) scripts/check_spares.tcl
+
+spares-top:
+	CHECK_DATABASE=$(CHECK_TOP_FINAL)/frm_top.odb $(CHECK_ROAD) scripts/check_spares.tcl
+
+decap-part:
+	CHECK_DATABASE=$(CHECK_PART_FINAL)/frm_part.odb $(CHECK_ROAD) scripts/check_decap.tcl
+
+decap-top:
+	CHECK_DATABASE=$(CHECK_TOP_FINAL)/frm_top.odb $(CHECK_ROAD) scripts/check_decap.tcl
+
+# ============================================================================
+# Checks of the checks
+# ============================================================================
+
+# Each check must fail on its bad input from tests/cases, with the message
+# that names the fault.  Bad inputs are written under build/checks/tests.
+TEST_OUT = $(CHECK_OUT)/tests
+
+# $(1) pattern, $(2) the check's output, which must hold a matching line
+comma  := ,
+expect  = grep -q '$(1)' $(2) || { cat $(2); echo "no line of $(2) matches '$(1)'"; exit 1; }
+
+.PHONY: test-checks test-flat-timing test-tm2-spacing test-spares test-decap
+
+test-checks: test-flat-timing test-tm2-spacing test-spares test-decap
+
+# func and mbist lose 50 nets' parasitics, and shift has no SPEF at all
+test-flat-timing:
+	@mkdir -p $(TEST_OUT)
+	tests/cases/flat_timing_cut_spef.sh $(CHECK_PART_FINAL) $(TEST_OUT)/flat_timing_views
+	@if FLAT_TOP=frm_part FLAT_PART_DIR=$(TEST_OUT)/flat_timing_views FLAT_OUT=$(TEST_OUT)/flat_timing \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(TEST_OUT)/flat_timing.log 2>&1; then \
+	  cat $(TEST_OUT)/flat_timing.log; echo "flat_timing passed SPEFs with nets cut out"; exit 1; \
+	fi
+	@$(call expect,^FAIL flat_timing func slow: .*over 10 unannotated nets.*50 unannotated nets,$(TEST_OUT)/flat_timing.log)
+	@$(call expect,^FAIL flat_timing shift slow: cannot read .*/frm_part_shift.spef$$,$(TEST_OUT)/flat_timing.log)
+	@echo "flat_timing rejects tests/cases/flat_timing_cut_spef.sh:"
+	@grep '^FAIL' $(TEST_OUT)/flat_timing.log
+
+# Two pairs break TM2.bR, at (30, 8) and at (692, 30), and three pass
+test-tm2-spacing:
+	@mkdir -p $(TEST_OUT)
+	$(PYTHON_EXE) tests/cases/tm2_spacing_layout.py $(TEST_OUT)/tm2_spacing.gds
+	@if $(PYTHON_EXE) scripts/tm2_spacing.py $(TEST_OUT)/tm2_spacing.gds > $(TEST_OUT)/tm2_spacing.log 2>&1; then \
+	  cat $(TEST_OUT)/tm2_spacing.log; echo "tm2_spacing passed a layout with two violations"; exit 1; \
+	fi
+	@$(call expect,^FAIL tm2_spacing: 4.00 um apart for 60.00 um at (30.00$(comma) 8.00),$(TEST_OUT)/tm2_spacing.log)
+	@$(call expect,^FAIL tm2_spacing: 4.00 um apart for 60.00 um at (692.00$(comma) 30.00),$(TEST_OUT)/tm2_spacing.log)
+	@$(call expect,^FAIL tm2_spacing: 2 places under 5 um,$(TEST_OUT)/tm2_spacing.log)
+	@echo "tm2_spacing rejects tests/cases/tm2_spacing_layout.py:"
+	@cat $(TEST_OUT)/tm2_spacing.log
+
+# Spare groups east of x = 900 um removed, and one spare input cut
+test-spares:
+	@mkdir -p $(TEST_OUT)
+	CASE_INPUT=$(CHECK_PART_FINAL)/frm_part.odb CASE_OUTPUT=$(TEST_OUT)/spares.odb \
+	  $(CHECK_ROAD) tests/cases/spares_east_removed.tcl > $(TEST_OUT)/spares_case.log 2>&1 \
+	  || { tail -5 $(TEST_OUT)/spares_case.log; exit 1; }
+	@if CHECK_DATABASE=$(TEST_OUT)/spares.odb CHECK_SPARE_MAP=$(CHECK_PART_FINAL)/spare_cells.txt \
+	    $(CHECK_ROAD) scripts/check_spares.tcl > $(TEST_OUT)/spares.log 2>&1; then \
+	  cat $(TEST_OUT)/spares.log; echo "check_spares passed a partition without its eastern spares"; exit 1; \
+	fi
+	@$(call expect,^FAIL spare_area: [0-9]* groups.*at least 1.5%,$(TEST_OUT)/spares.log)
+	@$(call expect,^FAIL spare_distance: [0-9]* flops$(comma) [1-9][0-9]* farther than 150 um,$(TEST_OUT)/spares.log)
+	@$(call expect,^FAIL spare_inputs: 1 of .* not tied: spare_0_1/A$$,$(TEST_OUT)/spares.log)
+	@echo "check_spares rejects tests/cases/spares_east_removed.tcl:"
+	@cat $(TEST_OUT)/spares.log
+
+# No decap west of x = 700 um
+test-decap:
+	@mkdir -p $(TEST_OUT)
+	CASE_INPUT=$(CHECK_PART_FINAL)/frm_part.odb CASE_OUTPUT=$(TEST_OUT)/decap.odb \
+	  $(CHECK_ROAD) tests/cases/decap_west_removed.tcl > $(TEST_OUT)/decap_case.log 2>&1 \
+	  || { tail -5 $(TEST_OUT)/decap_case.log; exit 1; }
+	@if CHECK_DATABASE=$(TEST_OUT)/decap.odb $(CHECK_ROAD) scripts/check_decap.tcl > $(TEST_OUT)/decap.log 2>&1; then \
+	  cat $(TEST_OUT)/decap.log; echo "check_decap passed a partition without western decap"; exit 1; \
+	fi
+	@$(call expect,^FAIL decap_share: [0-9.]*%$(comma) at least 60%,$(TEST_OUT)/decap.log)
+	@echo "check_decap rejects tests/cases/decap_west_removed.tcl:"
+	@cat $(TEST_OUT)/decap.log
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
-# Runs what the layouts built so far allow and names what is not built yet.
-# Every run goes ahead, and the target fails if any of them failed.
-SIGNOFF_RUNS = \
-  "signoff/frm_part.toml --only lock,design,bench --out build/signoff/frm_part" \
-  "signoff/frm_part.toml --early $(PART)/dpl/frm_part.odb" \
-  "signoff/frm_top.toml --only lock,design,bench --out build/signoff/frm_top" \
-  "signoff/frm_top.toml --early $(TOP)/dpl/frm_top.odb"
+# Every level from the checkout to GDS and views, both sign-off runs whole,
+# then the project's own checks.  Every step goes ahead when another fails,
+# and the table at the end gives each result.  It takes hours.
+SIGNOFF_LOGS  = build/signoff/steps
+SIGNOFF_TABLE = $(SIGNOFF_LOGS)/summary.txt
 
-signoff: place-top
-	@failed=0; for run in $(SIGNOFF_RUNS); do \
-	  echo "signoff run $$run"; signoff run -j $(NUM_CORES) $$run || failed=1; \
-	done; \
-	echo "not built yet: clock tree, routing, fill and build/*/final (odb, gds), so the"; \
-	echo "whole runs (timing, layout, decks, levels, power) wait for them"; \
-	exit $$failed
+# The build steps call make by name rather than through $(MAKE), so that
+# make -n lists them instead of running their flows.
+SIGNOFF_MAKE = make --no-print-directory
 
+SIGNOFF_PART_BUILD = place-part cts-part route-part finish-part gds-part views-part
+SIGNOFF_TOP_BUILD  = place-top cts-top route-top finish-top gds-top views-top
+
+# A step passes on exit 0, and a sign-off run only with SIGNOFF PASS: OPEN
+# leaves the design short of sign-off too.
+define SIGNOFF_STEP
+step() { \
+  name=$$1; shift; echo "signoff step $$name: $$*"; start=$$(date +%s); \
+  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
+  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/$$name.log | tail -1 | cut -d' ' -f2); \
+  if [ -n "$$verdict" ] && [ "$$verdict" != PASS ]; then result=$$verdict; fi; \
+  printf '%-20s %-7s %6s min  %s\n' $$name $$result $$(( ($$(date +%s) - start) / 60 )) \
+    $(SIGNOFF_LOGS)/$$name.log >> $(SIGNOFF_TABLE); \
+  echo "  $$result"; \
+}
+endef
+
+.PHONY: signoff
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@printf '%-20s %-7s %10s  %s\n' step result time log > $(SIGNOFF_TABLE)
+	@$(SIGNOFF_STEP); \
+	step build-part          $(SIGNOFF_MAKE) $(SIGNOFF_PART_BUILD); \
+	step build-top           $(SIGNOFF_MAKE) $(SIGNOFF_TOP_BUILD); \
+	step signoff-part        signoff run -j $(NUM_CORES) signoff/frm_part.toml --out build/signoff/frm_part; \
+	step signoff-top         signoff run -j $(NUM_CORES) signoff/frm_top.toml -D part_views=$(PART)/views \
+	                           --out build/signoff/frm_top; \
+	step flat-timing         $(SIGNOFF_MAKE) flat-timing; \
+	step tm2-spacing-part    $(SIGNOFF_MAKE) tm2-spacing-part; \
+	step tm2-spacing-top     $(SIGNOFF_MAKE) tm2-spacing-top; \
+	step spares-part         $(SIGNOFF_MAKE) spares-part; \
+	step spares-top          $(SIGNOFF_MAKE) spares-top; \
+	step decap-part          $(SIGNOFF_MAKE) decap-part; \
+	step decap-top           $(SIGNOFF_MAKE) decap-top; \
+	step xcheck              scripts/xcheck.sh; \
+	step xcheck-netlists     scripts/xcheck.sh $(PART)/final/frm_part.v $(TOP)/final/frm_top.v; \
+	step scan-shift-part     scripts/scan_shift.sh frm_part; \
+	step scan-shift-top      scripts/scan_shift.sh frm_top; \
+	step check-floorplan     $(SIGNOFF_MAKE) check-floorplan; \
+	step check-floorplan-top $(SIGNOFF_MAKE) check-floorplan-top
+	@echo
+	@cat $(SIGNOFF_TABLE)
+	@grep -h '^FAIL' $(SIGNOFF_LOGS)/*.log | head -40 || true
+	@! grep -qE '^\S+ +(FAIL|OPEN|ERROR) ' $(SIGNOFF_TABLE)
