@@ -99,11 +99,11 @@ place: dpl
 # Clock tree, routing and finish
 # ============================================================================
 
-.PHONY: cts grt route eco final gds views $(foreach stage,dpl cts grt route eco final,timing-$(stage))
+.PHONY: cts grt route eco eco2 final gds views $(foreach stage,dpl cts grt route eco eco2 final,timing-$(stage))
 
 # Stages from the tree on open both corners
-CORNER_FILES = $(VIEW_FILES) $(FAST_LIB_FILES) $(SDC_FILE) $(OPENROAD_SCRIPT) \
-               flow/scripts/open_corners.tcl
+CORNER_FILES = $(VIEW_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES) $(SDC_FILE) $(OPENROAD_SCRIPT) \
+               flow/scripts/open_corners.tcl flow/scripts/rc.tcl
 # Sorted, because the order of .VARIABLES changes with make's command line
 CTS_VARS     = $(sort $(filter CTS_% SPARE_% PLACE_MAX_%,$(.VARIABLES)))
 GRT_VARS     = $(sort $(filter GRT_% DECAP_% PLACE_MAX_%,$(.VARIABLES)))
@@ -120,14 +120,20 @@ $(BUILD)/route/inputs.sha: $(BUILD)/grt/$(LEVEL).odb FORCE
 # The repair after routing reads the parasitics that timing-route extracted
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(LEVEL).odb $(BUILD)/route/timing.rpt FORCE
 	$(call stamp,$(BUILD)/route/$(LEVEL).odb $(BUILD)/route/$(LEVEL)_func.spef flow/scripts/eco.tcl $(call hooks,eco) $(CORNER_FILES),$(ECO_VARS),openroad -version)
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(LEVEL).odb FORCE
-	$(call stamp,$(BUILD)/eco/$(LEVEL).odb flow/scripts/finish.tcl $(call hooks,final) $(CORNER_FILES),$(FINAL_VARS),openroad -version)
+# A second repair round on the first round's own extraction, taken by the
+# finish when FINAL_ECO_STAGE names it
+FINAL_ECO_STAGE ?= eco
+$(BUILD)/eco2/inputs.sha: $(BUILD)/eco/$(LEVEL).odb $(BUILD)/eco/timing.rpt FORCE
+	$(call stamp,$(BUILD)/eco/$(LEVEL).odb $(BUILD)/eco/$(LEVEL)_func.spef flow/scripts/eco.tcl $(call hooks,eco2) $(CORNER_FILES),$(ECO_VARS),openroad -version)
+$(BUILD)/final/inputs.sha: $(BUILD)/$(FINAL_ECO_STAGE)/$(LEVEL).odb FORCE
+	$(call stamp,$(BUILD)/$(FINAL_ECO_STAGE)/$(LEVEL).odb flow/scripts/finish.tcl $(call hooks,final) $(CORNER_FILES),$(FINAL_VARS),openroad -version)
 
 $(eval $(call openroad_stage,cts,flow/scripts/cts.tcl,$(BUILD)/dpl/$(LEVEL).odb))
 $(eval $(call openroad_stage,grt,flow/scripts/global_route.tcl,$(BUILD)/cts/$(LEVEL).odb))
 $(eval $(call openroad_stage,route,flow/scripts/route.tcl,$(BUILD)/grt/$(LEVEL).odb))
 $(eval $(call openroad_stage,eco,flow/scripts/eco.tcl,$(BUILD)/route/$(LEVEL).odb))
-$(eval $(call openroad_stage,final,flow/scripts/finish.tcl,$(BUILD)/eco/$(LEVEL).odb))
+$(eval $(call openroad_stage,eco2,flow/scripts/eco.tcl,$(BUILD)/eco/$(LEVEL).odb))
+$(eval $(call openroad_stage,final,flow/scripts/finish.tcl,$(BUILD)/$(FINAL_ECO_STAGE)/$(LEVEL).odb))
 
 # Slack of every mode at both corners, one session per mode
 $(BUILD)/%/timing.sha: $(BUILD)/%/$(LEVEL).odb FORCE
@@ -147,7 +153,7 @@ $(BUILD)/$(1)/timing.rpt: $(BUILD)/$(1)/timing.sha
 timing-$(1): $(BUILD)/$(1)/timing.rpt
 endef
 
-$(foreach stage,dpl cts grt route eco final,$(eval $(call stage_timing,$(stage))))
+$(foreach stage,dpl cts grt route eco eco2 final,$(eval $(call stage_timing,$(stage))))
 
 # Stream of the final database with the kit's layer map.  The technology
 # file's LEF paths count from the DEF's folder, so KLayout runs there.
@@ -176,7 +182,7 @@ $(BUILD)/final/$(LEVEL).gds: $(BUILD)/final/$(LEVEL).odb $(BUILD)/final/$(LEVEL)
 VIEWS = $(BUILD)/views
 
 $(VIEWS)/inputs.sha: $(BUILD)/final/$(LEVEL).odb FORCE
-	$(call stamp,$(BUILD)/final/$(LEVEL).odb flow/scripts/views.tcl $(OPENROAD_SCRIPT) $(SDC_FILE) $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES),,openroad -version)
+	$(call stamp,$(BUILD)/final/$(LEVEL).odb flow/scripts/views.tcl flow/scripts/rc.tcl $(OPENROAD_SCRIPT) $(SDC_FILE) $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES),,openroad -version)
 
 $(VIEWS)/$(LEVEL).lef: $(VIEWS)/inputs.sha
 	@for corner in slow typ fast; do \
@@ -197,6 +203,7 @@ cts: timing-cts
 grt: timing-grt
 route: timing-route
 eco: timing-eco
+eco2: timing-eco2
 final: timing-final
 gds: $(BUILD)/final/$(LEVEL).gds
 

@@ -15,7 +15,7 @@ cts-part:
 	$(LEVEL_FLOW) LEVEL=frm_part cts
 
 route-part:
-	$(LEVEL_FLOW) LEVEL=frm_part grt route eco
+	$(LEVEL_FLOW) LEVEL=frm_part grt route eco eco2
 
 finish-part:
 	$(LEVEL_FLOW) LEVEL=frm_part final

@@ -53,3 +53,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain ones after synthesis, and after global placement the chains are stitched from scan_in to scan_out, which the RTL ties low"
+
+# The partition holds no clock gate and no reset synchronizer, so test_mode
+# reaches nothing inside it.  The port stays so that the partitions and the
+# top share one test interface.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "no clock gate or reset synchronizer sits in the partition, so test_mode reaches nothing; the port keeps the test interface that the top and every partition share"

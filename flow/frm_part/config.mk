@@ -49,12 +49,14 @@ export REMOVE_ABC_BUFFERS       = 1
 export FLOORPLAN_UTILIZATION    = 52
 export FLOORPLAN_ASPECT         = 1.5
 export FLOORPLAN_MARGIN_UM      = 7.56
+export FLOORPLAN_CORE_UM        = 1377.60 918.54
 export FLOORPLAN_PIN_SIDE       = south
 export FLOORPLAN_PIN_ZONE_UM    = 560
 export FLOORPLAN_PIN_LAYER      = Metal4
 export FLOORPLAN_MACRO_HALO_UM  = 10
 export FLOORPLAN_HOLD_BAND_UM   = 20
 export FLOORPLAN_MAPPER_BAND_UM = 180
+export FLOORPLAN_MACRO_GAP_UM   = 30
 export FLOORPLAN_SIGNAL_LAYERS  = Metal2-Metal5
 
 # ============================================================================
@@ -115,7 +117,7 @@ export SPARE_DISTANCE_MAX_UM = 150
 
 export GRT_SIGNAL_LAYERS      = Metal2-Metal5
 export GRT_LAYER_ADJUSTMENTS  = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-export GRT_SETUP_MARGIN_NS    = 0.05
+export GRT_SETUP_MARGIN_NS    = 0.2
 export GRT_HOLD_MARGIN_NS     = 0.05
 export GRT_ANTENNA_ITERATIONS = 3
 export DECAP_ROW_PCT          = 75
@@ -126,10 +128,11 @@ export DECAP_ROW_PCT          = 75
 
 export ROUTE_END_ITERATION  = 64
 export ROUTE_ANTENNA_ROUNDS = 3
-export ECO_SETUP_MARGIN_NS  = 0.3
-export ECO_HOLD_MARGIN_NS   = 0.05
+export ECO_SETUP_MARGIN_NS  = 0.1
+export ECO_HOLD_MARGIN_NS   = 0.08
 export ECO_SLEW_MARGIN_PCT  = 20
 export ECO_CAP_MARGIN_PCT   = 20
 export ECO_WEAK_SLEW_NS     = 1.5
 export ECO_WEAK_BUFFER      = sg13g2_buf_8
+export FINAL_ECO_STAGE      = eco2
 export FINAL_FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -51,8 +51,15 @@ set core_w      [expr {$site_w * round($aspect * $core_h / $site_w)}]
 set margin_x    [expr {$site_w * ceil($::env(FLOORPLAN_MARGIN_UM) / $site_w)}]
 set margin_y    $::env(FLOORPLAN_MARGIN_UM)
 
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" \
-  $cell_area $macro_area $core_w $core_h]
+# Once the top is placed against the partition's abstract, the core keeps
+# its size whatever a later netlist gives, so the outline and pins stay put.
+if {[info exists ::env(FLOORPLAN_CORE_UM)]} {
+  lassign $::env(FLOORPLAN_CORE_UM) core_w core_h
+}
+
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_w $core_h \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 [expr {$core_w + 2 * $margin_x}] [expr {$core_h + 2 * $margin_y}]] \
@@ -116,6 +123,32 @@ foreach inst $macros {
 
 # No rows within the halo of a macro
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Nor in a gap narrower than FLOORPLAN_MACRO_GAP_UM between two stacked
+# macros.  Nets from cells there can only leave sideways, and global routing
+# overflows across the macros.
+set gap [expr {round($::env(FLOORPLAN_MACRO_GAP_UM) * $dbu)}]
+foreach row [$block getRows] {
+  set box   [$row getBBox]
+  set below 0
+  set above 0
+  foreach inst $macros {
+    set macro [$inst getBBox]
+    if {[$macro xMax] <= [$box xMin] || [$macro xMin] >= [$box xMax]} {
+      continue
+    }
+    if {[$macro yMax] <= [$box yMin] && [$box yMin] - [$macro yMax] < $gap} {
+      set below 1
+    }
+    if {[$macro yMin] >= [$box yMax] && [$macro yMin] - [$box yMax] < $gap} {
+      set above 1
+    }
+  }
+  if {$below && $above} {
+    puts "Removing row [$row getName] between macros"
+    odb::dbRow_destroy $row
+  }
+}
 
 # Each macro gets a band in front of its pin edge, outside its halo, that
 # global placement leaves empty.  It is a soft blockage, so the hold delay

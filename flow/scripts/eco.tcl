@@ -9,9 +9,13 @@ set ::clock_tree_built 1
 set block   [ord::get_db_block]
 set reports [file dirname $::env(STAGE_OUTPUT)]
 
-# Parasitics of the routed input, as extracted by its timing report
+# Parasitics of the routed input, as extracted by its timing report, with
+# each corner's capacitance scale.  Nets that the repair makes or changes
+# are then estimated from placement.  Without that setting a new net has no
+# wire at all, and a buf_1 on a 1.3 mm net read 1.5 ns faster than routed.
 read_constraints func
-read_spef [file rootname $::env(STAGE_INPUT)]_func.spef
+read_corner_spef [file rootname $::env(STAGE_INPUT)]_func.spef
+est::set_parasitics_src placement
 report_corners routed
 
 # Every cell as it stands before the repair
@@ -38,8 +42,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # A gate without a larger size, driving a wire that is routed round the
 # macros, still breaks the slew limit after repair_design, whose buffering
 # sees only the straight line.  Such a net gets a strong buffer next to its
-# driver.  The buffer is added through odb, since insert_buffer crashes on
-# these nets.
+# driver.
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set listing [sta::redirect_string_end]
@@ -62,7 +65,6 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   }
 }
 set round   [file tail [file dirname $::env(STAGE_OUTPUT)]]
-set strong  [[ord::get_db] findMaster $::env(ECO_WEAK_BUFFER)]
 set count   0
 set buffers {}
 dict for {name sta_net} $weak {
@@ -71,26 +73,19 @@ dict for {name sta_net} $weak {
   if {$driver eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
   }
-  set buffer [odb::dbInst_create $block $strong ${round}_weak_$count]
-  set out    [odb::dbNet_create $block ${round}_weak_net_$count]
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $driver} {
-      $iterm disconnect
-      $iterm connect $out
-    }
+  set location [lmap value [[$driver getInst] getLocation] {ord::dbu_to_microns $value}]
+  insert_buffer -buffer_cell $::env(ECO_WEAK_BUFFER) -net $name -location $location \
+    -buffer_name ${round}_weak_$count -net_name ${round}_weak_net_$count
+  foreach cell [get_cells -quiet -hierarchical *${round}_weak_$count*] {
+    lappend buffers [sta::sta_to_db_inst $cell]
   }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $out
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $out
-  $buffer setLocation {*}[[$driver getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  lappend buffers $buffer
   incr count
 }
 puts "ECO: $count weak drivers buffered"
+
+# A strong buffer takes every load of its net, which can break the fanout
+# limit again
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_CAP_MARGIN_PCT) -verbose
 
 # Kept from the buffer removal of repair_timing, whose estimate would call
 # them useless.  global_connect skips dont_touch cells, so it comes first.
@@ -100,6 +95,12 @@ foreach buffer $buffers {
 }
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -verbose
+
+# Hold repair may then delay the loads behind them.  A later round finds a
+# net with only a dont_touch load unrepairable (RSZ-3015).
+foreach buffer $buffers {
+  $buffer setDoNotTouch 0
+}
 repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN_NS)  -verbose
 read_constraints shift
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -verbose

@@ -10,6 +10,8 @@ set mode  $::env(TIMING_MODE)
 
 # Ideal clocks before the tree, then the stage's own parasitics.  Routed
 # stages are extracted here only, never in a session that writes a database.
+# The extraction is sign-off's: the kit's rules, the LEF's cut resistance and
+# each corner's capacitance scale (rc.tcl).
 set ::clock_tree_built [expr {$stage ni {dpl}}]
 read_constraints $mode
 if {$stage in {dpl cts}} {
@@ -21,7 +23,7 @@ if {$stage in {dpl cts}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+  read_corner_spef $spef
 }
 
 report_corners $stage
