@@ -27,6 +27,9 @@ r04      frm_part  detailed placement +0.054    0.000      \-      \-        \- 
 r04      frm_top   detailed placement -0.353    -0.437     \-      \-        \-    \-
 r05      frm_part  clock tree         +0.042    0.000      +0.039  \-        \-    \-
 r05      frm_part  global route       -0.002    -0.002     +0.054  0         \-    \-
+r06      frm_part  detailed route     -0.697    -2.027     +0.013  0         0     451,615
+r06      frm_part  repair (eco)       -0.150    -0.220     +0.082  0         0     452,745
+r06      frm_part  final (eco2)       +0.142    0.000      +0.083  0         0     452,816
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records
@@ -41,3 +44,6 @@ r05      frm_part  global route       -0.002    -0.002     +0.054  0         \- 
   session's last RTL, with the CI results.
 - ``r05_partition_tree_and_route.rst``: the partition's clock tree and
   global route, and the faults of the stage scripts found there.
+- ``r06_partition_route.rst``: the partition routed, repaired in two
+  rounds on the routed database, filled and streamed, with its whole
+  sign-off run.
