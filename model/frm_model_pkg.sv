@@ -361,22 +361,70 @@ package frm_model_pkg;
 
   // E3 frame of G.751
   class e3_line extends line_source;
-    int position;
-    int fas_count;
-    bit alarm;
-    bit fas_flip;
-    int fas_bit;
-    bit fas_wrong;
+    int          position;
+    int          fas_count;
+    bit          alarm;
+    bit          fas_flip;
+    int          fas_bit;
+    bit          fas_wrong;
+
+    // Alignment signals planted in the payload, by first stream bit
+    longint      stream_bit;
+    longint      plant_at [$];
+
+    // Reference framer: a found signal, then two more 1,536 bits apart
+    logic [9:0]  recent;
+    int          found;
+    longint      expected_end;
+    longint      framed_bit;
 
     function new(logic [63:0] seed, int kind);
       super.new(seed, kind);
-      e3        = 1;
-      position  = random.below(E3_FRAME_BITS);
-      fas_count = 0;
-      alarm     = 0;
-      fas_flip  = 0;
-      fas_bit   = 0;
-      fas_wrong = 0;
+      e3           = 1;
+      position     = random.below(E3_FRAME_BITS);
+      fas_count    = 0;
+      alarm        = 0;
+      fas_flip     = 0;
+      fas_bit      = 0;
+      fas_wrong    = 0;
+      stream_bit   = 0;
+      recent       = '0;
+      found        = 0;
+      expected_end = 0;
+      framed_bit   = -1;
+    endfunction
+
+    function bit planted(output bit value);
+      foreach (plant_at[i])
+        if (stream_bit >= plant_at[i] && stream_bit < plant_at[i] + 10) begin
+          value = E3_FAS[9 - int'(stream_bit - plant_at[i])];
+          return 1;
+        end
+      value = 0;
+      return 0;
+    endfunction
+
+    // In frame at the A bit of the third consecutive signal. A miss frees
+    // the search for the next signal that ends after the missed one.
+    function void frame_search(bit value);
+      bit word;
+      recent = {recent[8:0], value};
+      word   = (recent == E3_FAS) && stream_bit >= 9;
+      if (framed_bit >= 0)
+        return;
+      if (found > 0 && stream_bit == expected_end) begin
+        if (word) begin
+          found++;
+          expected_end += E3_FRAME_BITS;
+          if (found == 3)
+            framed_bit = stream_bit + 1;
+        end else begin
+          found = 0;
+        end
+      end else if (found == 0 && word) begin
+        found        = 1;
+        expected_end = stream_bit + E3_FRAME_BITS;
+      end
     endfunction
 
     virtual function bit next_bit();
@@ -404,8 +452,12 @@ package frm_model_pkg;
         value = 1'b1;
       end else begin
         value = payload_bit();
+        if (planted(correct))
+          value = correct;
       end
 
+      frame_search(value);
+      stream_bit++;
       position++;
       if (position == E3_FRAME_BITS) begin
         if (fas_wrong)

@@ -45,10 +45,10 @@ step() {
 # Top sign-off groups, beside the flow on cores of their own
 # ============================================================================
 
-# The top's bench and mutants take longest, so they start first and keep
-# seven cores; the partition's follow the flow on its eight.
+# The top's bench, mutants and coverage take longest, so they start first
+# and keep seven cores; the partition's follow the flow on its eight.
 step signoff_top taskset -c 8-14 signoff run -j 7 signoff/frm_top.toml \
-  --only lock,design,bench,mutants --out build/ci/signoff/frm_top &
+  --only lock,design,bench,mutants,coverage --out build/ci/signoff/frm_top &
 top_groups=$!
 
 # ============================================================================
@@ -73,7 +73,7 @@ step early_top taskset -c 0-7 signoff run -j 8 signoff/frm_top.toml \
 # ============================================================================
 
 step signoff_part taskset -c 0-7 signoff run -j 8 signoff/frm_part.toml \
-  --only lock,design,bench,mutants --out build/ci/signoff/frm_part
+  --only lock,design,bench,mutants,coverage --out build/ci/signoff/frm_part
 record signoff_part $?
 
 wait $top_groups; record signoff_top $?

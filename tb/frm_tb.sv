@@ -24,6 +24,14 @@ module frm_tb;
   localparam logic [15:0] REG_BIST_RESULT    = 16'h000C;
   localparam logic [13:0] BIST_ALL_PASS      = 14'h3FFF;
 
+  // The partition march alone takes 2,560 cycles
+  localparam int          BIST_MIN_CYCLES    = 2500;
+  localparam int          BIST_MAX_CYCLES    = 3300;
+
+  // A disabled channel stops at once, but its last words may still wait
+  // in the interleaver for a while
+  localparam int          DISABLE_LATENCY    = 600;
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -155,8 +163,9 @@ module frm_tb;
   int           errors;
   longint       cycle;
 
-  // Configuration as written
+  // Configuration as written, and the cycle of the last write
   logic [11:0]  config_word [ALL_CHANNELS];
+  longint       config_time [ALL_CHANNELS];
 
   // Ingress feed per channel
   bit           feeding [ALL_CHANNELS];
@@ -168,6 +177,10 @@ module frm_tb;
   bit           fast_until_framed [ALL_CHANNELS];
   longint       framed_bits [ALL_CHANNELS];
   longint       feed_start [ALL_CHANNELS];
+
+  // E3 framing against the reference framer, from a clean start
+  bit           exact_frame [ALL_CHANNELS];
+  longint       frame_due [ALL_CHANNELS];
 
   // SLIP reports, each sticky over the cycles since the previous CHAN_STS read
   longint       status_read [ALL_CHANNELS];
@@ -198,7 +211,10 @@ module frm_tb;
   int           reads_open;
   realtime      axi_rise;
 
-  // Through bus
+  // Through bus. The synchronizer releases the stages on the second edge
+  // after the pin, the third samples the first data, and this process sees
+  // it leave stage 2 at the fifth.
+  localparam int THRU_ZERO_EDGES = 4;
   logic [71:0]  thru_seen [2];
   int           thru_edges;
   bit           thru_checking;
@@ -214,6 +230,7 @@ module frm_tb;
       channel[g]           = new(g);
       channel[g].use_line(0, 64'(seed * 1000 + g), PAYLOAD_RANDOM);
       config_word[g]       = '0;
+      config_time[g]       = 0;
       feeding[g]           = 0;
       interval[g]          = DS3_INTERVAL;
       due[g]               = 0;
@@ -223,6 +240,8 @@ module frm_tb;
       fast_until_framed[g] = 0;
       framed_bits[g]       = 0;
       feed_start[g]        = 0;
+      exact_frame[g]       = 0;
+      frame_due[g]         = -1;
       status_read[g]       = 0;
       silent[g]            = 0;
       silent_from[g]       = 0;
@@ -318,6 +337,9 @@ module frm_tb;
   function automatic logic [7:0] send_byte(int g);
     logic [7:0] value;
     value = channel[g].next_byte(cycle);
+    if (exact_frame[g] && frame_due[g] < 0)
+      if (channel[g].e3_source.framed_bit >= 0 && channel[g].e3_source.framed_bit < channel[g].e3_source.stream_bit)
+        frame_due[g] = cycle;
     if (violating[g]) begin
       violating[g] = 0;
       early[g]     = 0;
@@ -394,6 +416,8 @@ module frm_tb;
         end else begin
           if (silent[g] && cycle > silent_from[g])
             fail($sformatf("word for disabled channel %0d", g));
+          if (!config_word[g][11] && cycle > config_time[g] + DISABLE_LATENCY)
+            fail($sformatf("word for channel %0d, disabled since cycle %0d", g, config_time[g]));
           if (!lenient) begin
             total_bytes -= channel[g].bytes_seen;
             channel[g].word(add_sof, add_data);
@@ -423,10 +447,11 @@ module frm_tb;
         fail("thru_out_data is not zero during the through-bus reset");
     end else begin
       thru_edges++;
-      if (thru_checking && thru_edges > 4 && thru_out_data != thru_seen[1])
+      if (thru_checking && thru_edges > THRU_ZERO_EDGES && thru_out_data != thru_seen[1])
         fail($sformatf("thru_out_data %h, expected %h from two edges before", thru_out_data, thru_seen[1]));
-      if (thru_checking && thru_edges <= 4 && thru_out_data != thru_seen[1] && thru_out_data != '0)
-        fail("thru_out_data neither zero nor delayed input after the reset");
+      if (thru_checking && thru_edges <= THRU_ZERO_EDGES && thru_out_data != '0)
+        fail($sformatf("thru_out_data %h at edge %0d after the reset, before data sampled after the release has passed both stages",
+                       thru_out_data, thru_edges));
     end
     thru_seen[1] = thru_seen[0];
     thru_seen[0] = thru_in_data;
@@ -626,6 +651,8 @@ module frm_tb;
     wait (!write_pending);
     response = write_answer;
     done     = write_finished;
+    if (address >= 16'h0100 && address < 16'h0100 + 16'(4 * ALL_CHANNELS))
+      config_time[int'(address - 16'h0100) / 4] = cycle;
   endtask
 
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
@@ -701,6 +728,8 @@ module frm_tb;
     channel[g].use_line(mode_e3, 64'(seed) * 64'd100003 + 64'(g) * 64'd7 + 64'(random.next()), kind);
     channel[g].configure(mode_e3, pointer);
     config_word[g] = {1'b1, mode_e3, 10'(pointer)};
+    exact_frame[g] = 0;
+    frame_due[g]   = -1;
   endfunction
 
   task automatic set_channel(int g);
@@ -768,6 +797,7 @@ module frm_tb;
     for (int g = 0; g < ALL_CHANNELS; g++)
       if (mask[g]) begin
         read_register(status_address(g), data);
+        exact_frame[g] = data[1] && channel[g].e3;
         if (!data[1])
           wait_cycles(200);
       end
@@ -799,6 +829,7 @@ module frm_tb;
       logic [47:0] pending;
     logic [31:0] data;
     longint      start;
+    longint      asked;
 
     pending    = mask & all_mask();
     start      = cycle;
@@ -807,7 +838,9 @@ module frm_tb;
       for (int g = 0; g < ALL_CHANNELS; g++) begin
         if (!pending[g])
           continue;
+        asked = cycle;
         read_register(status_address(g), data);
+        check_frame_time(g, data[0], asked);
         if (data[0]) begin
           pending[g]     = 0;
           framed_bits[g] = channel[g].line.bits_sent;
@@ -826,6 +859,22 @@ module frm_tb;
     all_framed = 1;
     $display("cycle %0d: channels %h in frame", cycle, mask);
   endtask
+
+  // IN_FRAME may follow the A bit of the third alignment signal by the
+  // pipeline and the status refresh, never precede it
+  localparam int FRAME_LATENCY = 200;
+
+  function automatic void check_frame_time(int g, bit in_frame, longint asked);
+    if (!exact_frame[g])
+      return;
+    if (in_frame && (frame_due[g] < 0 || frame_due[g] > cycle))
+      fail($sformatf("channel %0d in frame before the A bit of its third alignment signal was sent", g));
+    if (!in_frame && frame_due[g] >= 0 && asked > frame_due[g] + FRAME_LATENCY)
+      fail($sformatf("channel %0d not in frame %0d cycles after the A bit of its third alignment signal",
+                     g, asked - frame_due[g]));
+    if (in_frame)
+      exact_frame[g] = 0;
+  endfunction
 
   // Waits until each channel's recovered payload matched for some bits
   task automatic wait_compared(logic [47:0] mask, longint bits, longint limit);
@@ -874,7 +923,10 @@ module frm_tb;
         continue;
       read_register(status_address(g), data);
       while (channel[g].payload.drop_cycle.size() > 0) begin
-        drop = channel[g].payload.drop_cycle.pop_front();
+        // Read, then pop: Verilator returns 0 from a pop_front() assigned to
+        // a variable of a task that waits
+        drop = channel[g].payload.drop_cycle[0];
+        void'(channel[g].payload.drop_cycle.pop_front());
         if (!slip_reported(g, drop - SLIP_HIDDEN, drop + SLIP_LATENCY))
           fail($sformatf("channel %0d payload skips line byte %0d (sent in cycle %0d), and CHAN_STS reported no slip",
                          g, channel[g].payload.drop_byte[0], drop));
@@ -1062,9 +1114,24 @@ module frm_tb;
     end
     for (int g = 0; g < 4; g++)
       payload_mask[g] = 0;
+
+    // Channel 3 finds a false alignment signal first, and its check fails
+    // at bit 0 of a byte whose bit 0 ends a second false signal, which the
+    // search must take at once. Its payload 0xFFFF0000 holds no other
+    // alignment signal, so the search has no other path to the true one.
+    prepare_channel(3, 1, PAYLOAD_PATTERN, random.below(VC3_BYTES));
+    channel[3].e3_source.position = 100;
+    channel[3].e3_source.plant_at.push_back(6);
+    channel[3].e3_source.plant_at.push_back(6 + E3_FRAME_BITS + 1);
+
     bring_up(mask, real'(CHANNELS), 1);
     for (int g = 0; g < 4; g++)
       fast_until_framed[g] = 0;
+
+    // Channel 3 of lanes 1 to 3 frames before its first egress frame, so
+    // its slip buffer drops its oldest bytes for thousands of cycles
+    for (int lane = 1; lane < PARTS; lane++)
+      interval[lane * CHANNELS + 3] = 5.0;
     wait_framed(mask, 80000, framed);
 
     // Errors on four E3 channels fed fast
@@ -1094,13 +1161,21 @@ module frm_tb;
     for (int k = 0; k < COUNTERS; k++)
       check[k] = (k == COUNT_OOF || k == COUNT_SPACING);
     expect_counters(2, wanted, check);
+    for (int g = CHANNELS; g < ALL_CHANNELS; g++) begin
+      check_status(g, 11'h401, 11'h001, "expected in frame with no remote alarm on a clean line");
+      expect_model_counters(g);
+    end
 
     wait_compared(payload_mask, 4000, 60000);
   endtask
 
+  // A full buffer of 164 bytes lasts about 3,900 cycles at the DS3 rate
+  localparam int EMPTY_CYCLES = 5000;
+
   // Framing from random bit offsets and payloads
   task automatic test_acquire();
       logic [47:0] mask;
+    logic [31:0] data;
     bit          framed;
     real         mean;
     longint      worst;
@@ -1123,10 +1198,24 @@ module frm_tb;
     if (framed && mean > 10000.0 + 3.0 * MFRAME_BITS)
       fail($sformatf("mean acquisition %0.0f bits over 10,000 bits plus three M-frames", mean));
 
-    // Once found, frames hold
+    // Once found, frames hold. The lines run faster than they are mapped,
+    // so every slip buffer overflows and reports a slip, which its read
+    // clears once the lines stop.
     wait_cycles(4000);
     for (int g = 0; g < ALL_CHANNELS; g++)
-      check_status(g, 11'h003, 11'h003, "expected to stay in frame");
+      check_status(g, 11'h007, 11'h007, "expected to stay in frame, with the slip of its overflowing buffer");
+    for (int g = 0; g < ALL_CHANNELS; g++)
+      feeding[g] = 0;
+    wait_cycles(200);
+    for (int g = 0; g < ALL_CHANNELS; g++)
+      read_register(status_address(g), data);
+    for (int g = 0; g < ALL_CHANNELS; g++)
+      check_status(g, 11'h004, 11'h000, "expected SLIP cleared by its read");
+
+    // The full buffers run empty, each with one slip
+    wait_cycles(EMPTY_CYCLES);
+    for (int g = 0; g < ALL_CHANNELS; g++)
+      check_status(g, 11'h007, 11'h007, "expected the slip of its buffer running empty");
   endtask
 
   // Repeating 0xFFFF0000 payload must frame within 1,060,000 bits
@@ -1170,7 +1259,7 @@ module frm_tb;
     bit          check [COUNTERS];
 
     power_on();
-    mask = lanes_mask(5);
+    mask = lanes_mask(5) | 48'((1 << CHANNELS) - 1);
     for (int g = 0; g < ALL_CHANNELS; g++)
       if (mask[g])
         prepare_channel(g, 0, PAYLOAD_RANDOM, random.below(DS3_BYTES));
@@ -1190,7 +1279,20 @@ module frm_tb;
       channel[2].ds3.p_once    = 1;
       channel[3].ds3.info_once = 1;
       channel[4].ds3.cp_once   = 1;
+      channel[5].ds3.febe_once = (n != 1);
+      channel[5].ds3.cp_once   = (n != 0);
+      channel[6].ds3.info_once = (n == 2);
+      channel[7].ds3.f_once    = n;
+      channel[8].ds3.p_once    = 1;
+      channel[8].ds3.febe_once = (n == 1);
       channel[CHANNELS + 0].ds3.febe_once = 1;
+      for (int lane = 2; lane < PARTS; lane++) begin
+        channel[lane * CHANNELS + 0].ds3.f_once    = 1;
+        channel[lane * CHANNELS + 1].ds3.m_once    = 1;
+        channel[lane * CHANNELS + 2].ds3.p_once    = 1;
+        channel[lane * CHANNELS + 3].ds3.info_once = 1;
+        channel[lane * CHANNELS + 4].ds3.febe_once = 1;
+      end
       wait_line_frames(1, 2);
     end
     check_status(CHANNELS + 2, 11'h400, 11'h400, "expected the remote alarm (X bits) set");
@@ -1306,6 +1408,7 @@ module frm_tb;
     join
     for (int g = 0; g < ALL_CHANNELS; g++) begin
       config_word[g] = '0;
+      config_time[g] = cycle;
       silent[g]      = 1;
       silent_from[g] = cycle + 600;
     end
@@ -1462,6 +1565,10 @@ module frm_tb;
     write_register(REG_CONTROL, 32'h1);
     restart_all();
     start = cycle;
+
+    // A start while busy is ignored, so the run keeps its length
+    wait_cycles(1000);
+    write_register(REG_CONTROL, 32'h1);
     do begin
       read_register(REG_STATUS, data);
       if (cycle - start > 60000) begin
@@ -1470,6 +1577,9 @@ module frm_tb;
       end
     end while (!data[1]);
     $display("BIST done after %0d cycles", cycle - start);
+    if (cycle - start < BIST_MIN_CYCLES || cycle - start > BIST_MAX_CYCLES)
+      fail($sformatf("BIST_DONE read %0d cycles after the start, expected %0d to %0d",
+                     cycle - start, BIST_MIN_CYCLES, BIST_MAX_CYCLES));
     read_register(REG_BIST_RESULT, data);
     if (data[13:0] != BIST_ALL_PASS)
       fail($sformatf("BIST_RESULT is %04h, expected %04h", data[13:0], BIST_ALL_PASS));
@@ -1669,6 +1779,8 @@ module frm_tb;
         fail("counter not cleared by its read");
     end
 
+    clear_under_load();
+
     // Word FIFO overflow sets the sticky ILV_DROP, once frames flow
     while (frame_pulses < 1)
       wait_cycles(100);
@@ -1676,18 +1788,110 @@ module frm_tb;
     lenient    = 1;
     drain_stop = 1;
     wait_cycles(4000);
-    read_register(REG_STATUS, data);
-    if (!data[3])
-      fail($sformatf("ILV_DROP not set with the multiplexer stopped (STATUS %h, %0d words held, %0d received)",
-                     data, mux.occupancy, mux.received));
+
+    // Read once the FIFO has drained, so that no drop can follow the read
     drain_stop = 0;
     wait_cycles(500);
+    read_register(REG_STATUS, data);
+    if (!data[3])
+      fail($sformatf("ILV_DROP not held after the multiplexer stopped (STATUS %h, %0d words held, %0d received)",
+                     data, mux.occupancy, mux.received));
     restart_all();
     lenient = 0;
     read_register(REG_STATUS, data);
     if (data[3])
       fail("ILV_DROP not cleared by its read");
     wait_cycles(FRAME_CYCLES + 400);
+  endtask
+
+  // A hunt region is written only in cycles that no write-back takes, one
+  // channel at a time, lowest first. Lane 2 carries a DS3 byte, which is
+  // written back, in every cycle but one gap long enough for one region, so
+  // of two channels enabled together only the lower one finishes. Lane 3
+  // carries E3 bytes, which write nothing back, so its channels finish.
+  localparam int LOADED_LANE = 2;
+  localparam int E3_LANE     = 3;
+  localparam int FIRST_NEW   = CHANNELS - 2;
+  localparam int CLEAR_GAP   = 28;
+
+  task automatic clear_under_load();
+    logic [31:0] data;
+
+    for (int lane = LOADED_LANE; lane <= E3_LANE; lane++)
+      for (int member = 2; member < FIRST_NEW; member++) begin
+        int g;
+        g = lane * CHANNELS + member;
+        prepare_channel(g, lane == E3_LANE, PAYLOAD_RANDOM, 0);
+        set_channel(g);
+      end
+    wait_cycles(300);
+    for (int lane = LOADED_LANE; lane <= E3_LANE; lane++)
+      for (int member = 2; member < FIRST_NEW; member++) begin
+        int g;
+        g = lane * CHANNELS + member;
+        read_register(status_address(g), data);
+        if (!data[1])
+          fail($sformatf("channel %0d not initialized 300 cycles after its enable", g));
+        start_feed(g, 5.0, 0);
+      end
+
+    // Two new channels on each lane, and on the loaded lane channel 0
+    // changes mode while the clear of the first new one waits
+    wait_cycles(100);
+    for (int lane = LOADED_LANE; lane <= E3_LANE; lane++)
+      for (int member = FIRST_NEW; member < CHANNELS; member++) begin
+        prepare_channel(lane * CHANNELS + member, 0, PAYLOAD_RANDOM, 0);
+        set_channel(lane * CHANNELS + member);
+      end
+    wait_cycles(100);
+    feeding[LOADED_LANE * CHANNELS] = 0;
+    prepare_channel(LOADED_LANE * CHANNELS, 1, PAYLOAD_RANDOM, 0);
+    set_channel(LOADED_LANE * CHANNELS);
+    wait_cycles(300);
+    for (int member = FIRST_NEW; member < CHANNELS; member++) begin
+      check_status(E3_LANE * CHANNELS + member, 11'h002, 11'h002,
+                   "expected initialized beside E3 bytes, which take no write-back");
+      check_status(LOADED_LANE * CHANNELS + member, 11'h002, 11'h000,
+                   "expected initializing while write-backs take every cycle of the hunt macro");
+    end
+    check_status(LOADED_LANE * CHANNELS, 11'h002, 11'h000,
+                 "expected initializing while write-backs take every cycle of the hunt macro");
+
+    // A gap for one region
+    for (int member = 1; member < FIRST_NEW; member++)
+      feeding[LOADED_LANE * CHANNELS + member] = 0;
+    wait_cycles(CLEAR_GAP);
+    for (int member = 1; member < FIRST_NEW; member++) begin
+      feeding[LOADED_LANE * CHANNELS + member] = 1;
+      due[LOADED_LANE * CHANNELS + member]     = real'(cycle);
+    end
+    wait_cycles(300);
+    check_status(LOADED_LANE * CHANNELS + FIRST_NEW, 11'h002, 11'h002,
+                 "expected the first new channel initialized after the gap");
+    check_status(LOADED_LANE * CHANNELS, 11'h002, 11'h000,
+                 "expected channel 0 still initializing, as the gap held one region");
+    check_status(LOADED_LANE * CHANNELS + FIRST_NEW + 1, 11'h002, 11'h000,
+                 "expected the second new channel still initializing, as the gap held one region");
+
+    // Load off, and the last regions are written
+    for (int lane = LOADED_LANE; lane <= E3_LANE; lane++)
+      for (int member = 1; member < FIRST_NEW; member++)
+        feeding[lane * CHANNELS + member] = 0;
+    wait_cycles(300);
+    check_status(LOADED_LANE * CHANNELS, 11'h002, 11'h002,
+                 "expected channel 0 initialized once the load stopped");
+    check_status(LOADED_LANE * CHANNELS + FIRST_NEW + 1, 11'h002, 11'h002,
+                 "expected the second new channel initialized once the load stopped");
+    for (int lane = LOADED_LANE; lane <= E3_LANE; lane++)
+      start_feed(lane * CHANNELS + 1, line_interval(lane * CHANNELS + 1), 0);
+    start_feed(LOADED_LANE * CHANNELS, line_interval(LOADED_LANE * CHANNELS), 0);
+
+    // The new channels go, and send nothing more
+    for (int lane = LOADED_LANE; lane <= E3_LANE; lane++)
+      for (int member = 2; member < CHANNELS; member++) begin
+        config_word[lane * CHANNELS + member] = '0;
+        write_register(config_address(lane * CHANNELS + member), 32'h0);
+      end
   endtask
 
   // Channel enable and DS3/E3 change in mid-traffic
@@ -1698,13 +1902,14 @@ module frm_tb;
     bit          framed;
 
     power_on();
-    mask = lanes_mask(4);
+    mask = lanes_mask(6);
     for (int g = 0; g < ALL_CHANNELS; g++)
       if (mask[g])
         prepare_channel(g, g == 2 * CHANNELS || g == 2 * CHANNELS + 1, PAYLOAD_RANDOM, random.below(DS3_BYTES - 20));
     prepare_channel(3 * CHANNELS, 0, PAYLOAD_RANDOM, 900);
     prepare_channel(3 * CHANNELS + 1, 0, PAYLOAD_RANDOM, 782);
     prepare_channel(2 * CHANNELS + 1, 1, PAYLOAD_RANDOM, 764);
+    prepare_channel(2 * CHANNELS + 4, 1, PAYLOAD_RANDOM, 800);
     bring_up(mask, 5.0, 1);
     wait_framed(mask, 120000, framed);
     wait_compared(mask, 1500, 40000);
@@ -1728,6 +1933,22 @@ module frm_tb;
     wait_cycles(3000);
     check_status(1, 11'h003, 11'h000, "expected a disabled channel idle");
 
+    // Mode changes of channels 2 and 3 beside live channels. Their clears
+    // must leave the regions of channels 0, 1, 4 and 5 in the same macros
+    // untouched. The two changes lie 2,000 cycles (60 to 84 line bytes)
+    // apart, so between them they meet every part of those buffers.
+    for (int n = 0; n < 2; n++) begin
+      for (int lane = 1; lane <= 2; lane++)
+        for (int member = 2; member <= 3; member++) begin
+          int g;
+          g = lane * CHANNELS + member;
+          prepare_channel(g, n == 0, PAYLOAD_RANDOM, random.below(VC3_BYTES));
+          set_channel(g);
+          start_feed(g, 5.0, 1);
+        end
+      wait_cycles(2000);
+    end
+
     // Enable again
     silent[1] = 0;
     prepare_channel(1, 0, PAYLOAD_RANDOM, random.below(DS3_BYTES));
@@ -1737,9 +1958,19 @@ module frm_tb;
     changed[1]  = 1;
     changed[2]  = 1;
     changed[2 * CHANNELS] = 1;
+    changed[CHANNELS + 2] = 1;
+    changed[CHANNELS + 3] = 1;
+    changed[2 * CHANNELS + 2] = 1;
+    changed[2 * CHANNELS + 3] = 1;
     wait_framed(changed, 120000, framed);
     wait_compared(mask, 1500, 40000);
   endtask
+
+  // At one byte per five cycles the buffer gains about 0.16 bytes per cycle,
+  // from 84 to the 164 that overflow in about 500 cycles. Without input it
+  // loses 80 bytes in about 1,900.
+  localparam int OVERFLOW_CYCLES = 700;
+  localparam int DRAIN_CYCLES    = 1900;
 
   // The five-cycle spacing broken
   task automatic test_spacing();
@@ -1802,6 +2033,26 @@ module frm_tb;
     interval[0]  = 5.0;
     interval[CHANNELS] = 5.0;
     wait_framed(broken, 120000, framed);
+    wait_compared(mask, 1500, 40000);
+
+    // Channel 1 of every lane overflows its slip buffer. The payload check
+    // stays on, so every byte lost must be covered by a SLIP report.
+    for (int lane = 0; lane < PARTS; lane++)
+      check_status(lane * CHANNELS + 1, 11'h007, 11'h003, "expected in frame with no slip before the overflow");
+    for (int lane = 0; lane < PARTS; lane++)
+      interval[lane * CHANNELS + 1] = 5.0;
+    wait_cycles(OVERFLOW_CYCLES);
+    for (int lane = 0; lane < PARTS; lane++) begin
+      interval[lane * CHANNELS + 1] = line_interval(lane * CHANNELS + 1);
+      feeding[lane * CHANNELS + 1]  = 0;
+    end
+    wait_cycles(DRAIN_CYCLES);
+    for (int lane = 0; lane < PARTS; lane++) begin
+      check_status(lane * CHANNELS + 1, 11'h007, 11'h007, "expected a slip after the slip buffer overflowed");
+      check_status(lane * CHANNELS + 1, 11'h004, 11'h000, "expected SLIP cleared by its read");
+      feeding[lane * CHANNELS + 1] = 1;
+      due[lane * CHANNELS + 1]     = real'(cycle);
+    end
     wait_compared(mask, 1500, 40000);
   endtask
 
