@@ -1128,19 +1128,25 @@ the runs.
        activity for power.
    * - ``test=e3``
      - E3 channels, alone and mixed with DS3. G.751 framing, the TU-3
-       pointer bytes, the C-3 layout, stuffing and the A bit.
+       pointer bytes, the C-3 layout, stuffing and the A bit. IN_FRAME
+       of every E3 channel must rise exactly when the model's framer
+       declares frame, also with false alignment words planted in a
+       repeating payload.
    * - ``test=acquire``
      - Every channel starts from a random bit offset with random
        payload. The mean acquisition time must meet section 3.7 and is
-       printed as ``FIGURE acquisition_bits``.
+       printed as ``FIGURE acquisition_bits``. Every channel is then fed
+       faster than it is mapped and must report SLIP, which a read
+       clears, and one more SLIP when its buffer runs empty.
    * - ``test=pattern``
      - One DS3 channel per partition carries the repeating payload
        0xFFFF0000 from a random offset, beside a channel with random
        payload. Both must frame within the bound of section 3.5.
    * - ``test=errors``
      - Injected F, M, P, CP, FEBE and FEAC errors, X bits, E3
-       alignment errors and A bits, and loss of frame. Counter reads
-       must equal the injected counts, also when a read meets a flush.
+       alignment errors and A bits, and loss of frame, on every channel
+       of lane 0 and on lanes 2 and 3. Counter reads must equal the
+       injected counts, also when a read meets a flush.
    * - ``test=reset``
      - Each reset alone at its minimum length, in mid-traffic, with an
        access in the first cycle after it ends, and core resets
@@ -1155,6 +1161,8 @@ the runs.
    * - ``test=bist``
      - BIST started in mid-traffic and again while busy. All 14 pass
        bits, reframing, correct payload and zero counters afterwards.
+       BIST_DONE must come 2,500 to 3,300 core cycles after the start,
+       also when a second start meets a busy run.
    * - ``test=addbus``
      - The multiplexer model resets alone and the core resets alone in
        mid-traffic. No overrun, no lost or duplicated word apart from
@@ -1164,18 +1172,29 @@ the runs.
      - A read and a write of one register in the same cycle, status
        and sticky bits against their updates, counter reads against
        flushes, requests during core reset, unmapped addresses and
-       write strobes.
+       write strobes. Hunt regions are cleared under full write-back
+       load, and a channel must still be initializing while another's
+       region is written. ``thru_out_data`` must be zero for the first
+       four ``thru_clk`` edges after the thru reset ends.
    * - ``test=reconfig``
      - Channel enable and disable and DS3/E3 changes in mid-traffic,
        pointer changes and out-of-range pointers. Other channels must
-       be undisturbed.
+       be undisturbed, also while a neighbour's buffer is cleared.
    * - ``test=spacing``
      - Bytes of one channel fewer than five cycles apart. Counter 7
        counts them, the channel drops out of frame and frames again,
        and other channels are undisturbed.
 
-Every run prints ``BENCH PASS`` as its last line on success. All runs
-together take under 40 s.
+In every run, an add-bus word of a channel more than 600 core cycles
+after the write that disabled it is an error. Every run prints
+``BENCH PASS`` as its last line on success. All runs together take
+under 40 s (about 30 s on one core, the pattern run 11 s of it).
+
+Two mutants of the slip buffer's centering survive (``head_byte`` and
+``discard`` in ``frm_slip``). Each only lengthens the buffer's delay
+before the mapper's first read, and the kept stream stays contiguous,
+so catching them needs a bound on the slip buffer's latency that the
+bench does not check. This is a listed weakness of the bench.
 
 
 10. Sign-off plan
