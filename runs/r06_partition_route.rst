@@ -170,6 +170,25 @@ The partition has no row in ``runs/signoff.csv`` yet, so the record check
 cannot compare until a run made with ``--record`` is committed. Static
 drop is 0.287% on VDD and 0.082% on VSS against the partition's 0.6%.
 
+A third whole run, on the same database with the bench's final checks and
+``--record``, passed every check and wrote the partition's figures to
+``runs/signoff.csv``:
+
+::
+
+    PASS  slack        63 of 63 items passed, 243 s
+    PASS  electrical   28 of 28 items passed, 242 s
+    PASS  drc          3 of 3 items passed, 966 s
+    PASS  mutants      2 of 2 items passed, 1118 s
+    figures: ... die_area_um2=1.3006e+06 core_area_um2=1.2654e+06 cell_area_um2=4.5282e+05
+             wire_length_um=1.5021e+06 power_mw=49.267 period_ns=7.5188
+             setup_slack_ns=0.14202 hold_slack_ns=0.083232
+    SIGNOFF PASS frm_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The partition's GDS is not filled for density, which only the top's run
+judges. The outline then joined the limits as a goal on ``die_area_um2``
+(at most 1,300,600 um2), checked by ``--only placement,goals``.
+
 5. Not checked
 ==============
 
