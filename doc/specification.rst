@@ -1238,12 +1238,42 @@ flat_timing             flat timing of the whole chip, setup, hold, recovery and
                         at slow and fast in every mode
 tm2_spacing             TM2.bR spacing of TopMetal2 on the final top GDS
 clock_slew              clock-path slew at every tree pin, each corner and mode, where
-                        the SDC limits it
+                        the SDC limits it (no SDC of the design sets a clock-path
+                        limit, so this check has nothing to judge)
 floorplan               utilization, keep-outs, pin sides, macro orientation, channel
                         widths, routing layers, power taps, chains (also in CI)
 spare_cells             spare area of at least 1.5%, every flip-flop within 150 um
 decap_fill              decap in at least 60% of the row space left after routing
 ======================= ==================================================================
 
-RTL freeze has not been declared. The cell counts are reported against
-17,000 and 13,000 from the trial synthesis on.
+The following table gives the make targets of these checks. Each has a
+test target that runs it on a bad input from ``tests/cases`` and passes
+only when the check fails with the expected message.
+
+======================= ============================================ ======================
+Key                     Target                                       Test target
+======================= ============================================ ======================
+scan_shift              ``make scan-shift``                          ``make test-scan-shift``
+reset_x                 ``scripts/xcheck.sh``                        ``scripts/xcheck_selftest.sh``
+flat_timing             ``make flat-timing``                         ``make test-flat-timing``
+tm2_spacing             ``make tm2-spacing-top``                     ``make test-tm2-spacing``
+floorplan               ``make check-floorplan check-floorplan-top`` ``make test-check-floorplan``
+spare_cells             ``make spares-part spares-top``              ``make test-spares``
+decap_fill              ``make decap-part decap-top``                ``make test-decap``
+======================= ============================================ ======================
+
+``make signoff`` builds both levels from the checkout to GDS and views,
+runs both sign-off configurations whole, the partition first, and then
+every check above. It takes hours and runs outside CI.
+
+10.1 RTL freeze
+---------------
+
+The RTL is frozen at commit e25ef43, the last change to ``rtl/`` (62 scan
+ports at the top). Since then the partition has been routed and signed
+off on that RTL without a change, and coverage runs in CI. A later change
+to ``rtl/`` needs a reason from a report, a review or a failing test, and
+is recorded in ``runs/``. The partition's outline (1392.96 um by
+933.66 um) is held as a goal on ``die_area_um2`` in
+``signoff/frm_part.toml``. The cell counts are reported against 17,000
+and 13,000 from the trial synthesis on.
