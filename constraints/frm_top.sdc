@@ -40,14 +40,20 @@ if {!$shift} {
   # The gate passes every second core_clk pulse, so axi_clk is high for
   # 3.76 ns of every 15.04 ns and rises with a core_clk edge.  The master is
   # named because OpenSTA does not finish searching for it from the gate.
-  create_generated_clock -name axi_clk -source [get_pins $axi_gate/CLK] \
+  create_generated_clock -name axi_clk -source [get_pins $axi_gate/GCLK] \
     -master_clock core_clk -edges {1 2 5} [get_pins $axi_gate/GCLK]
+}
 
-  # The AXI4-Lite master is clocked from this pin, so the s_axi_ ports are
-  # timed against the clock as it leaves the die.
+# The AXI4-Lite master is clocked from this pin, so the s_axi_ ports are
+# timed against the clock as it leaves the die.  The pin shares the gate's
+# net, and the tree builder stops on a second clock there (CTS-0114), so the
+# forwarded clock exists only once the tree is built.  Until then the ports
+# are timed against axi_clk, which is the same edge with ideal clocks.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$tree_built && !$shift} {
   create_generated_clock -name s_axi_aclk -source [get_pins $axi_gate/GCLK] \
     -master_clock axi_clk -divide_by 1 [get_ports s_axi_aclk]
-} else {
+} elseif {$tree_built} {
   # test_mode opens the gate in shift, so the pin forwards core_clk itself
   create_generated_clock -name s_axi_aclk -source [get_ports core_clk] \
     -master_clock core_clk -divide_by 1 [get_ports s_axi_aclk]
@@ -70,7 +76,7 @@ create_clock -name thru_clk -period $thru_period [get_ports thru_clk]
 set_clock_uncertainty -setup 0.23 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
@@ -108,8 +114,12 @@ if {$mode eq "mbist"} {
 # Ports
 # ============================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
+# Outside drivers and loads.  They stay out of the top's own timing views,
+# because write_timing_model would count the driver into every arc.
+if {![info exists ::env(FRM_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+  set_load 0.010 [all_outputs]
+}
 
 set core_outside [at_mean_arrival core_clk]
 set thru_outside [at_mean_arrival thru_clk]
@@ -142,7 +152,16 @@ set axi_in  [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*
                         s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*]
                         s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
-set axi_outside [expr {$shift ? $core_outside : {-clock s_axi_aclk}}]
+if {$shift} {
+  set axi_outside $core_outside
+} elseif {$tree_built} {
+  # A session that read shift first holds reference-pin delays on these
+  # inputs, which OpenSTA can neither replace nor unset, so the pin delays
+  # are added beside them.  A session of one mode sees no difference.
+  set axi_outside {-clock s_axi_aclk -add_delay}
+} else {
+  set axi_outside {-clock axi_clk}
+}
 set_input_delay  {*}$axi_outside -max $axi_budget $axi_in
 set_input_delay  {*}$axi_outside -min 0.0         $axi_in
 set_output_delay {*}$axi_outside -max $axi_budget $axi_out

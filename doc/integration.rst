@@ -223,10 +223,21 @@ The block has 62 scan chains on the south edge, shifted at 25 MHz.
 Chains 0 to 47 pass straight from the top's ports into the partitions,
 chains 48 to 60 hold the top's ``core_clk`` registers, including the
 AXI4-Lite ones, and chain 61 holds the ``thru_clk`` registers
-(specification section 7). As placed, every partition chain holds 309
-flip-flops, chains 48 to 60 share the top's 5,973 ``core_clk`` flip-flops
-(459 or 460 each) and chain 61 holds 146, so one load takes 460 shift cycles. The placement stage writes each
-chain's length and last flip-flop to ``build/LEVEL/gpl/scan_chains.rpt``.
+(specification section 7). The following table gives the chain lengths
+as stitched at global placement, where each level writes every chain's
+length and last flip-flop to ``build/LEVEL/gpl/scan_chains.rpt``.
+
+============ ================ ================== ==========================
+Chains       Clock            Flip-flops         Source
+============ ================ ================== ==========================
+0 to 47      ``core_clk``     318 (319 in chain  3,817 in each partition
+             (partition)      12k+5)
+48 to 60     ``core_clk``     459 or 460         5,973 in the top
+61           ``thru_clk``     146                the through-bus stages
+============ ================ ================== ==========================
+
+One load therefore takes 460 shift cycles. The spare flip-flops of the
+spare-cell groups are in no chain.
 
 ``scan_en`` and ``test_mode`` are high throughout the shift, and low in
 functional use. ``core_clk`` and ``thru_clk`` both pulse with the shift

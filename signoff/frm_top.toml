@@ -1,10 +1,14 @@
 include = "signoff/frm_top.limits.toml"
 design  = "designs/frm_top.json"
+patience = 3                   # a 2.9 mm x 2.5 mm die with four partitions
+
+[vars]
+part_views = "build/part_r05"  # the partition's final views; -D part_views=build/frm_part/views for a new run
 
 [files]
 synth = "build/frm_top/synth/frm_top.v"
 odb   = "build/frm_top/final/frm_top.odb"
-gds   = "build/frm_top/final/frm_top.gds"
+gds   = "build/frm_top/final/frm_top_filled.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -12,9 +16,24 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# The hardened partition, by its RTL's ports until its views are written
+# The hardened partition, by the views and GDS of its final run.  Its own
+# whole sign-off run is the one that the levels check reads.
 [[macro]]
-name = "frm_part"
+name   = "frm_part"
+lef    = "$part_views/frm_part.lef"
+gds    = "$part_views/frm_part.gds"
+lib    = { slow = "$part_views/frm_part_slow.lib", typical = "$part_views/frm_part_typ.lib", fast = "$part_views/frm_part_fast.lib" }
+report = "build/signoff/frm_part/report.json"
+
+# Supply taps on the TopMetal2 core ring, at one sixth, one half and five
+# sixths of the die width on one edge and one and three quarters on the
+# other: VDD three north and two south on the outer ring, VSS the reverse on
+# the inner ring.
+[power]
+sources.VDD = [["TopMetal2",  487.76, 2461.54], ["TopMetal2", 1463.28, 2461.54], ["TopMetal2", 2438.80, 2461.54],
+               ["TopMetal2",  731.64,   10.58], ["TopMetal2", 2194.92,   10.58]]
+sources.VSS = [["TopMetal2",  487.76,   29.58], ["TopMetal2", 1463.28,   29.58], ["TopMetal2", 2438.80,   29.58],
+               ["TopMetal2",  731.64, 2442.54], ["TopMetal2", 2194.92, 2442.54]]
 
 # Modes, all from one SDC that reads SIGNOFF_MODE
 [[mode]]
@@ -59,3 +78,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain ones after synthesis, and after global placement the chains are stitched from scan_in to scan_out, which the RTL of the top and of the partitions ties low"
+
+# The kit's extra rules take over an hour on a die of this size; the main
+# rules and density run on every whole run, the extra ones at a release.
+[decks]
+extra_rules = false

@@ -26,14 +26,25 @@ SRAM_2P   = RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS  = $(SRAM_DIR)/lef/$(SRAM_1P).lef
 export ADDITIONAL_GDS   = $(SRAM_DIR)/gds/$(SRAM_1P).gds
 export ADDITIONAL_LIBS  = $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
-export SLOW_LIB_FILES   = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
-export FAST_LIB_FILES   = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
-export TYP_LIB_FILES    = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib   $(SRAM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
+KIT_SLOW  = $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+KIT_FAST  = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
+KIT_TYP   = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib   $(SRAM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
 
 # Synthesis maps against the slow corner, where the 133 MHz target is set.
 # The partition's RTL is read for its ports alone, but the front end still
 # resolves the two-port macro inside it, so that view is read too.
-export LIB_FILES        = $(SLOW_LIB_FILES) $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+export LIB_FILES        = $(KIT_SLOW) $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+
+# From floorplan on, the partition is a macro with the views of its own
+# final run.  A session of each corner reads the partition's view of that
+# corner beside the kit's.  The folder can be pinned to a frozen copy on
+# make's command line, so that a new partition run restarts nothing here.
+PART_VIEWS ?= $(FRM_ROOT)/build/frm_part/views
+export BLOCK_LEFS       = $(PART_VIEWS)/frm_part.lef
+export BLOCK_LIBS       =
+export SLOW_LIB_FILES   = $(KIT_SLOW) $(PART_VIEWS)/frm_part_slow.lib
+export FAST_LIB_FILES   = $(KIT_FAST) $(PART_VIEWS)/frm_part_fast.lib
+export TYP_LIB_FILES    = $(KIT_TYP)  $(PART_VIEWS)/frm_part_typ.lib
 
 # ============================================================================
 # Synthesis
@@ -51,16 +62,13 @@ export ABC_CLOCK_PERIOD_IN_PS  = 7518.8
 # Floorplan
 # ============================================================================
 
-# From floorplan on, the partition is a macro: the abstract LEF and slow
-# Liberty of its placed database, written by its own flow
-PART_VIEWS = $(FRM_ROOT)/build/frm_part/abstract
-export BLOCK_LEFS = $(PART_VIEWS)/frm_part.lef
-export BLOCK_LIBS = $(PART_VIEWS)/frm_part_slow.lib
-
 export REMOVE_ABC_BUFFERS       = 1
 export FLOORPLAN_MARGIN_UM      = 40
 export FLOORPLAN_CHANNEL_UM     = 60
-export FLOORPLAN_SPINE_UM       = 420
+# The spine takes the top's own cells.  At 420 um the rows were 66% full
+# after the tree, and global routing did not converge round the
+# interleaver, so the spine is 100 um higher.
+export FLOORPLAN_SPINE_UM       = 520
 export FLOORPLAN_MACRO_HALO_UM  = 10
 export FLOORPLAN_HOLD_BAND_UM   = 20
 export FLOORPLAN_THRU_END_UM    = 160
@@ -82,20 +90,77 @@ export SCAN_SYNC_FIRST_STAGE = meta
 # Power grid
 # ============================================================================
 
-export PDN_RING_WIDTH_UM = 4.8
+# The ring carries each tap's current along the die edge, so it is as wide
+# as the 40 um margin allows while its outer rail stays 2 um clear of the
+# edge pins, whose Metal3 the rail's via stacks would short.  Its two rails
+# stand exactly 5 um apart, the least that TM2.bR allows for lines over
+# 5 um wide.
+export PDN_RING_WIDTH_UM = 14.0
 export PDN_RING_GAP_UM   = 5.0
 export PDN_TM1_WIDTH_UM  = 4.0
 export PDN_TM1_PITCH_UM  = 60.0
 export PDN_TM2_WIDTH_UM  = 4.8
 export PDN_TM2_PITCH_UM  = 60.0
-export PDN_M5_WIDTH_UM   = 2.0
-export PDN_M5_PITCH_UM   = 20.0
 
 # ============================================================================
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY              = 0.70
+export PLACE_DENSITY              = 0.60
 export PLACE_PAD_SITES            = 1
 export PLACE_SETUP_MARGIN_NS      = 0.1
 export PLACE_MAX_DISPLACEMENT_UM  = 1500 1200
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Leaf clusters of eight at most, the kit's fanout limit.  The partitions'
+# clock pins count their views' insertion delay (about 1.3 ns at slow), so
+# the tree reaches them earlier than the registers.
+export CTS_CLUSTER_SIZE        = 8
+export CTS_CLUSTER_DIAMETER_UM = 60
+export CTS_BUF_DISTANCE_UM     = 100
+export CTS_SETUP_MARGIN_NS     = 0.05
+export CTS_HOLD_MARGIN_NS      = 0.05
+export CTS_MACRO_GAP_UM        = 30
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+export SPARE_MASTERS         = sg13g2_sdfrbpq_1 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 \
+                               sg13g2_buf_4 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+export SPARE_AREA_PCT        = 1.7
+export SPARE_AREA_MIN_PCT    = 1.5
+export SPARE_REACH_UM        = 130
+export SPARE_DISTANCE_MAX_UM = 150
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+export GRT_SIGNAL_LAYERS      = Metal2-Metal5
+# Less derating than the partition's, since the spine's interleaver needs
+# the capacity
+export GRT_LAYER_ADJUSTMENTS  = Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
+export GRT_SETUP_MARGIN_NS    = 0.05
+export GRT_HOLD_MARGIN_NS     = 0.05
+export GRT_ANTENNA_ITERATIONS = 1
+export DECAP_ROW_PCT          = 75
+
+# ============================================================================
+# Detailed route and finish
+# ============================================================================
+
+export ROUTE_END_ITERATION  = 64
+# One antenna round after each detailed route: every round reruns the
+# router's first passes over the whole die
+export ROUTE_ANTENNA_ROUNDS = 1
+export ECO_SETUP_MARGIN_NS  = 0.3
+export ECO_HOLD_MARGIN_NS   = 0.05
+export ECO_SLEW_MARGIN_PCT  = 20
+export ECO_CAP_MARGIN_PCT   = 20
+export ECO_WEAK_SLEW_NS     = 1.5
+export ECO_WEAK_BUFFER      = sg13g2_buf_8
+export FINAL_FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,165 @@
+# ============================================================================
+# grt_pre.tcl
+# Clock rules, forwarded clock and antenna diodes before global route
+# ============================================================================
+
+# The clock tree's wide-spacing rules are taken off.  Round the
+# interleaver the global router otherwise drops them itself, one net at a
+# time and restarting each time, and did not finish.
+set block [ord::get_db_block]
+set rules 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules
+  }
+}
+puts "Clock nets without their non-default rule: $rules"
+
+# The forwarded AXI clock leaves from the gate's own net after the tree, so
+# it reached the port about 1.4 ns before the AXI registers, and every
+# s_axi_ input then needed that much hold delay, which could not all be
+# placed near the north pins.  The port is driven instead by a buffer beside
+# the tree's last branch towards the north, at the registers' depth.
+set port     [$block findBTerm s_axi_aclk]
+set gate_net [$port getNet]
+set frontier [list $gate_net]
+set branch   ""
+set best     1e12
+set port_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    set loads   [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+    set buffers [lmap iterm $loads {expr {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}}]
+    if {[llength $buffers] && [llength $buffers] == [llength $loads] && [llength $loads] < 8
+        && [string match *leaf* [[lindex $buffers 0] getName]]} {
+      set driver   [[$net getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      set distance [expr {abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])}]
+      if {$distance < $best} {
+        set best   $distance
+        set branch $net
+      }
+    }
+    foreach buffer $buffers {
+      set output [[$buffer findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend next $output
+      }
+    }
+  }
+  set frontier $next
+}
+if {$branch ne ""} {
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] s_axi_aclk_driver]
+  set out    [odb::dbNet_create $block s_axi_aclk_forward]
+  $port disconnect
+  $port connect $out
+  [$driver findITerm A] connect $branch
+  [$driver findITerm X] connect $out
+  $driver setLocation {*}[[[$branch getFirstOutput] getInst] getLocation]
+  $driver setPlacementStatus PLACED
+  puts "s_axi_aclk driven from [$branch getName]"
+}
+
+# The partition's abstract gives no antenna figures, so the top's router
+# cannot see the gates behind a partition input.  Each such net gets a
+# diode beside the partition pin and one beside the gate that drives it.
+set dbu   [$block getDbUnitsPerMicron]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set row_h [expr {round(3.78 * $dbu)}]
+
+proc boundary_diode {name net x y} {
+  set inst [odb::dbInst_create $::block $::diode $name]
+  [$inst findITerm A] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set count   0
+set drivers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "frm_part"} {
+    continue
+  }
+
+  # A pin lies on the partition edge that faces the spine, so its diode
+  # goes one row outside that edge
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x   [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] - [$outline yMin] < [$outline yMax] - [$pin yMax]} {
+      set y [expr {[$outline yMin] - 2 * $row_h}]
+    } else {
+      set y [expr {[$outline yMax] + $row_h}]
+    }
+    boundary_diode part_diode_$count $net $x $y
+    incr count
+
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![dict exists $drivers [$net getName]]} {
+      dict set drivers [$net getName] [list $net [$driver getInst]]
+    }
+  }
+}
+
+dict for {name entry} $drivers {
+  lassign $entry net gate
+  boundary_diode driver_diode_$count $net {*}[$gate getLocation]
+  incr count
+}
+puts "Boundary diodes: $count ([dict size $drivers] beside drivers)"
+
+global_connect
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
+
+# The stage's own port diodes are set on the core's south edge, which suits
+# the partition, whose pins are all there.  The top's pins lie on all four
+# edges, so before the stage legalizes them each diode is moved beside the
+# first cell that its port feeds.  The stage's first detailed_placement is
+# wrapped for this and then put back.
+rename ::detailed_placement ::detailed_placement_stock
+proc ::detailed_placement {args} {
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {![string match port_diode_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $inst && ![[$load getMaster] isBlock] && [$iterm getIoType] eq "INPUT"} {
+        $inst setLocation {*}[$load getLocation]
+        incr moved
+        break
+      }
+    }
+  }
+  puts "Port diodes moved beside their loads: $moved"
+  rename ::detailed_placement {}
+  rename ::detailed_placement_stock ::detailed_placement
+  uplevel 1 [list detailed_placement {*}$args]
+}
+
+# Hold is repaired at the tree and on the routed database, not here.  Its
+# repair on global-route parasitics put delay cells beside the partitions'
+# and the north pins, where the legalizer found no row within its reach,
+# and the stage stopped (DPL-0036) each time.  Before that, with both
+# corners loaded, it padded the crossings between core_clk and axi_clk by
+# about a nanosecond that a session of one corner does not see.
+if {[info commands ::repair_timing_stock] eq ""} {
+  rename ::repair_timing ::repair_timing_stock
+  proc ::repair_timing {args} {
+    if {"-hold" in $args} {
+      puts "Hold repair left to the routed database"
+      return
+    }
+    uplevel 1 [list repair_timing_stock {*}$args]
+  }
+}
