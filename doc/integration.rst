@@ -178,7 +178,7 @@ both stages. The bus has no crossing into the other domains.
 3.1 Die and pins
 ----------------
 
-As placed at nine channels, the die is 2,904.5 um by 2,358.7 um, and
+As built in run r07, the die is 2,926.6 um by 2,472.1 um, and
 specification section 5.4 derives its size. The block's signals use
 Metal1 to Metal5 and its grid uses TopMetal1 and TopMetal2 over the
 whole core, and chip signals are routed around it. The following table gives the pin sides.

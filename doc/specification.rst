@@ -896,17 +896,19 @@ Item                                           Value
 partition die                                  1,395 x 935 um
 margin for the core ring, each side            40 um
 channel between the partitions of a row        60 um
-spine height                                   420 um
+spine height                                   520 um
 die width, 40 + 1,395 + 60 + 1,395 + 40        2,930 um
-die height, 40 + 935 + 420 + 935 + 40          2,370 um
+die height, 40 + 935 + 520 + 935 + 40          2,470 um
 ============================================== ===========
 
 The plan had a spine of 330 um for the estimated 13,000 cells of the
 top's own logic. The first synthesis of the top, at twelve channels,
 gave 22,530 cells, about half of them in the interleaver's word FIFO and
-packing registers, so the spine is 420 um high. The die is therefore
-about 2,930 um by 2,370 um instead of the 2,900 um by 2,250 um of the
-plan.
+packing registers, so the spine was made 420 um high. At that height its
+rows were 66% full after placement and global routing did not converge
+(run r07), so the spine is 520 um high. The die is 2,926.6 um by
+2,472.1 um as built (partition die 1,392.96 um by 933.66 um) instead of
+the 2,900 um by 2,250 um of the plan.
 
 5.5 Channels and spine
 ----------------------
@@ -977,10 +979,12 @@ two at one quarter and three quarters. These points are the sources of
 the IR analysis.
 
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side
-by side for over 50 um (TM2.bR), in straps and rings alike. The grid
-keeps every TopMetal2 line at most 5 um wide and at least 5 um from its
-neighbour, so the rule holds, and a project script measures it on the
-final top GDS.
+by side for over 50 um (TM2.bR), in straps and rings alike. The straps
+are 4.8 um wide. The two ring lines are 14 um wide and 5 um apart, so
+they meet the rule exactly, and a project script measures it on the
+final top GDS. Each partition's TopMetal1 supply pins are joined from
+the TopMetal2 straps by short bridges, and no core strap runs in a
+bridge's band.
 
 Static IR drop scales with power, so the limit of 2% at 1.25 times
 full-load power is 1.6% at the workload's full load. Drops of the two
