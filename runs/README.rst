@@ -30,6 +30,7 @@ r05      frm_part  global route       -0.002    -0.002     +0.054  0         \- 
 r06      frm_part  detailed route     -0.697    -2.027     +0.013  0         0     451,615
 r06      frm_part  repair (eco)       -0.150    -0.220     +0.082  0         0     452,745
 r06      frm_part  final (eco2)       +0.142    0.000      +0.083  0         0     452,816
+r07      frm_top   global route       -0.387    -5.434     -1.339  0         162   721,164
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records
@@ -47,3 +48,8 @@ r06      frm_part  final (eco2)       +0.142    0.000      +0.083  0         0  
 - ``r06_partition_route.rst``: the partition routed, repaired in two
   rounds on the routed database, filled and streamed, with its whole
   sign-off run.
+- ``r07_top_route.rst``: the top through its clock tree and global route,
+  the merged and filled GDS built without detailed routing, and its whole
+  sign-off run.
+- ``r08_own_checks.rst``: the project's own final-layout checks on r06
+  and r07.

@@ -12,14 +12,17 @@ with stuff control from the buffer fill. The top holds the AXI4-Lite
 register file, the error counters, the credit-based add-bus interleaver,
 the 72-bit through bus and the memory BIST controller.
 
-![frm_top placed, run r04](runs/images/r04_frm_top_placed.png)
+![frm_part final layout, run r06](runs/images/r06_partition_final.png)
 
-The design is **not signed off**. Both levels are synthesized, placed and
-scan-stitched. The partition's clock tree and a global route have run
-(r05), but no detailed route or GDS exists, and no whole `signoff run`
-has judged timing, layout or decks. The figures below come
-from commit acde3ee (run r04, a clean checkout) unless a row names
-another run.
+The design is **not signed off**. The partition is signed off on its own:
+its whole `signoff run` gives SIGNOFF PASS (run r06, commit d968c38). The
+top has been through its clock tree and a global route without overflow
+(run r07), but not detailed routing; its merged, filled GDS was streamed
+from the unrouted database, and its whole sign-off run fails on routing,
+timing, grid and decks. The RTL is frozen at commit e25ef43. Figures below
+name the run that made them. Runs r06 to r08 ran on the RTL of commit
+e25ef43 with the scripts of commits e8b5810 (partition) and fb6a43b
+(top), except the top's grid fix, which has not run yet.
 
 ## Targets
 
@@ -28,36 +31,43 @@ measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5188 ns, no negative slack | placed, ideal clocks: partition +0.054 ns, top -0.353 ns | r04 |
-| Placed slack in the first pass | within 5% (-0.38 ns) | met at both levels in func and mbist | r04 |
-| Partition cells (no buffers, ties) | 17,000 planned, 34,000 ceiling | 17,870 | r04 |
+| Core clock at slow, 1.08 V, 125 C, partition | 7.5188 ns, no negative slack | setup +0.142 ns, hold +0.083 ns (fast), every mode | r06 sign-off |
+| Core clock at slow, top | 7.5188 ns, no negative slack | not timed routed; at global route WNS -0.387 ns, hold -1.339 ns (flow's estimate) | r07 |
+| Flat timing of the whole chip | no negative slack | partition alone +0.142 ns, hold +0.083 ns; whole chip not run (no routed top) | r08 |
+| Partition cells (no buffers, ties) | 17,000 planned, 34,000 ceiling | 17,870 (synthesized 19,613 with buffers) | r04, r06 |
 | Top own cells (no buffers, ties) | 13,000 planned, 26,000 ceiling | 20,758 | r04 |
-| Partition utilization, aspect | 52%, 1.5:1 | 52.25%, 1.500 | r04 |
+| Partition utilization, aspect | 52%, 1.5:1 | 52.25% placed, 58.61% final; 1.500 | r04, r06 |
 | Channels between partitions | at most 60 um | 60.00 um | r04 |
-| Scan chains | about 500 flip-flops at most | partition 318 to 319, top 543 (open) | r04 |
+| Scan chains | about 500 flip-flops at most | partition 318 to 319, top 459 or 460, thru chain 146 | r04, r07 |
 | Egress load, all channels DS3 | at most 60%, 4.65 to 5.0% a channel | 42.388%, 4.71% a channel | bench, workload |
 | Mean DS3 acquisition | under 24,280 bits | 16,431 bits | bench, acquire |
 | Repeating payload 0xFFFF0000 | frames within 1,060,000 bits | 918,544 to 1,004,224 bits | bench, pattern |
-| Mutants caught (partition) | 85% of 30, 70% of 20 control | 70%, 90% (open) | r04 |
-| Static IR drop | 0.6% partition, 1.0% top | not measured | |
-| Spare cells, decap, DRC, LVS, antennas | see the specification | not measured | |
-| Timing in func, mbist and shift, both corners | no negative slack | not signed off | |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 86.7%, 95% | r06 sign-off |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 93.3%, 75% | bench, commit 0a54e8e |
+| Coverage, lines and branches | 90% each | partition 99.15%, 98.74%; top 98.63%, 97.42% | bench, commit 0a54e8e |
+| Static IR drop at full load | 0.6% partition, 1.0% top | partition 0.287% (VDD), 0.082% (VSS); top not measured (no routed top) | r06, r07 |
+| Spare cells | 1.5% of cell area, every flop within 150 um | partition 2.06%, 123.6 um; top 1.66%, 127.7 um | r08 |
+| Decap | 60% of the row space left after routing | partition 75.2%; top 0% (open) | r08 |
+| DRC, LVS, antennas | clean | partition clean; top open (unrouted: 162 DRC markers, LVS opens) | r06, r07 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | none under 5 um over 50 um in the r07 top GDS (4 lines wider than 5 um); to be measured again after the grid fix | r08 |
+| Power, full load | | partition 49.27 mW | r06 sign-off |
 
 ## Status
 
 | Item | State |
 |---|---|
 | Specification, interface, design review, integration notes | written (doc/) |
-| RTL of both levels | written, lint clean, not frozen |
-| Testbench, 12 runs | all pass on the RTL, 36.7 s of simulation |
-| Mutants | in CI; survivors listed in signoff/pending |
-| Four-state reset check | passes on the RTL |
-| Scan stitching and shift through every chain | passes on the placed netlists |
-| Floorplan and scan checks | pass, top chains over 500 flip-flops |
-| Clock tree, routing, GDS, hand-off views | partition through clock tree and global route (r05), top not started |
-| Sign-off (`signoff run`) | lock, design, bench and early checks pass, the rest not run |
+| RTL of both levels | frozen at commit e25ef43 |
+| Testbench, 12 runs | all pass on the RTL and on the partition's netlists, about 30 s of simulation |
+| Mutants and coverage | in CI, both levels above their bars |
+| Four-state reset check, scan shift | pass on the RTL and the placed netlists |
+| Partition | routed, filled, streamed, views written; SIGNOFF PASS (r06) |
+| Top | clock tree and global route (r07); no detailed route, ECO or views; 13 sign-off checks pass, routing, timing, grid and decks open |
+| Flat timing, TM2.bR, spares, decap checks | written, each seen to fail on a bad input; all pass on the partition, top decap open, whole-chip flat timing not run (r08) |
+| `make signoff` | written (dry run only); not run end to end |
 
-Open items with their figures are in signoff/pending.
+Open items with their figures are in signoff/pending. The SDCs set no
+clock-path slew limit, so the clock-slew check has nothing to judge.
 
 ## Use
 
@@ -67,19 +77,23 @@ slang, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit in
 `$PDK_ROOT`.
 
 The test command is `make ci`. It runs the sign-off groups lock, design,
-bench and mutants at both levels, the four-state reset check, the flow of
-`frm_part` through global placement, `signoff run --early` at both levels
-and the floorplan and scan checks with their self-test, and ends with a
-line `N passed, N failed`. `.ci/run` installs what is missing and calls
-it.
+bench, mutants and coverage at both levels, the four-state reset check,
+the flow of `frm_part` through global placement, `signoff run --early` at
+both levels and the floorplan and scan checks with their self-test, and
+ends with a line `N passed, N failed`. `.ci/run` installs what is missing
+and calls it.
 
 | Command | Result |
 |---|---|
 | `make place-part place-top` | both levels synthesized and placed under build/ |
+| `make cts-part route-part finish-part gds-part views-part` | the partition's tree, routes, repair, final database, GDS and views |
+| `make cts-top route-top finish-top gds-top views-top` | the top's tree, routes, repair, final database, merged GDS and hand-off views |
 | `make check-floorplan check-floorplan-top` | floorplan and scan targets |
 | `make scan-shift test-scan-shift` | shift simulation through every chain, and its self-test |
-| `scripts/xcheck.sh`, `scripts/xcheck_selftest.sh` | four-state reset check, and its self-test |
-| `make signoff` | the sign-off runs that the built layouts allow |
+| `make flat-timing tm2-spacing-top spares-part decap-part` (and the -top forms) | the project's own final-layout checks |
+| `make test-checks` | each of those checks run on its bad input |
+| `make bench mutants coverage` | the bench's runs, mutants and coverage through `signoff` |
+| `make signoff` | both levels rebuilt to GDS, both sign-off runs whole, then every own check |
 
 Documents: doc/specification.rst (the plan), doc/interface.rst,
 doc/integration.rst, doc/design_review.rst. Runs: runs/README.rst.
