@@ -14,6 +14,7 @@ input (``make test-checks``) on the earlier partition final.
 
     make flat-timing FLAT_TOP=frm_part
     make tm2-spacing-part tm2-spacing-top spares-part spares-top decap-part decap-top
+    scripts/scan_shift.sh frm_top
 
 2. Results
 ==========
@@ -34,6 +35,8 @@ spare_cells     frm_top    PASS     68 groups, 1.66%, farthest flop 127.7 um
 decap_fill      frm_part   PASS     75.2% of 473,029 um2
 decap_fill      frm_top    FAIL     0%, the global-route stage that inserts decap
                                     stopped before its end
+scan_shift      frm_top    PASS     62 chains, 0 failed, 1,383 shift cycles, on the
+                                    placed top of r07 with the r06 partition netlist
 =============== ========== ======== ==================================================
 
 Some lines of the output:

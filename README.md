@@ -60,7 +60,7 @@ measured results.
 | RTL of both levels | frozen at commit e25ef43 |
 | Testbench, 12 runs | all pass on the RTL and on the partition's netlists, about 30 s of simulation |
 | Mutants and coverage | in CI, both levels above their bars |
-| Four-state reset check, scan shift | pass on the RTL and the placed netlists |
+| Four-state reset check, scan shift | pass on the RTL and the placed netlists (62 chains, r08) |
 | Partition | routed, filled, streamed, views written; SIGNOFF PASS (r06) |
 | Top | clock tree and global route (r07); no detailed route, ECO or views; 13 sign-off checks pass, routing, timing, grid and decks open |
 | Flat timing, TM2.bR, spares, decap checks | written, each seen to fail on a bad input; all pass on the partition, top decap open, whole-chip flat timing not run (r08) |
