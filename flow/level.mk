@@ -197,7 +197,13 @@ $(VIEWS)/$(LEVEL).lef: $(VIEWS)/inputs.sha
 	  || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
 
-views: $(VIEWS)/$(LEVEL).lef
+# The top merges the block's GDS and reads its netlist from the same folder
+$(VIEWS)/$(LEVEL).gds: $(BUILD)/final/$(LEVEL).gds
+	cp $< $@
+$(VIEWS)/$(LEVEL).v: $(BUILD)/final/$(LEVEL).odb
+	cp $(BUILD)/final/$(LEVEL).v $@
+
+views: $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).gds $(VIEWS)/$(LEVEL).v
 
 cts: timing-cts
 grt: timing-grt

@@ -3,7 +3,7 @@ design  = "designs/frm_top.json"
 patience = 3                   # a 2.9 mm x 2.5 mm die with four partitions
 
 [vars]
-part_views = "build/part_r05"  # the partition's final views; -D part_views=build/frm_part/views for a new run
+part_views = "build/frm_part/views"  # the partition's final views, GDS and netlist
 
 [files]
 synth = "build/frm_top/synth/frm_top.v"

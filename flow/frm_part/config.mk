@@ -9,6 +9,10 @@ export DESIGN_NAME     = frm_part
 export DESIGN_NICKNAME = frm_part
 export PLATFORM        = ihp-sg13g2
 
+# Placement, the tree and the router give the same result only at the same
+# thread count, so every stage of this level runs on seven
+override export NUM_CORES := 7
+
 # ============================================================================
 # Sources and views
 # ============================================================================

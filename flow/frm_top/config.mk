@@ -9,6 +9,10 @@ export DESIGN_NAME     = frm_top
 export DESIGN_NICKNAME = frm_top
 export PLATFORM        = ihp-sg13g2
 
+# Placement, the tree and the router give the same result only at the same
+# thread count, so every stage of this level runs on eight
+override export NUM_CORES := 8
+
 # ============================================================================
 # Sources and views
 # ============================================================================
