@@ -56,6 +56,18 @@ modes     = ["func", "mbist"]
 input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# AXI4-Lite bits that no register reads
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored, as the interface document states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+          "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the widest writable register, CHAN_CFG, holds 12 bits and CONTROL only bit 0, so write data bits 31:12 reach no register field"
+
 # Outside resets
 [[crossing]]
 scheme = "other"
