@@ -1,6 +1,6 @@
 # ============================================================================
 # cts_pre.tcl
-# AXI clock tree and hold repair across core_clk and axi_clk
+# AXI clock tree, forwarded clock and hold repair across clocks
 # ============================================================================
 
 # The port buffer that global placement put on s_axi_aclk sits on the
@@ -23,25 +23,71 @@ if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
 }
 
 # The tree builder balances every clock gate with the registers as if the
-# gate were a register itself, and adds delay buffers ahead of it.  The AXI
-# divider's gate then starts a subtree of over 500 registers about 3.5 ns
-# after the core registers, which breaks every crossing between the two
-# clocks.  Right after the tree is built (the stage's first clock skew
-# report), the gate is moved back to the last tree buffer ahead of its delay
-# chain, and the delay buffers left without loads go.
+# gate were a register itself, so the AXI subtree below the divider's gate
+# comes on top of the registers' latency, and the delay buffers that it puts
+# ahead of the gate depend on the port wire too.  Moving the gate back by a
+# fixed number of buffers left the AXI registers 0.6 ns late in one run
+# (r07) and 1.0 ns early in the next.  Right after the tree is built (the
+# stage's first clock skew report), the gate is therefore moved to the
+# core tree net whose arrival at slow is the core registers' mean latency
+# less the AXI subtree's own delay, and delay buffers left without loads go.
 set forwarded_gate [[[$port getNet] getFirstOutput] getInst]
-rename ::report_clock_skew ::report_clock_skew_stock
-proc ::report_clock_skew {args} {
-  set clock_pin [$::forwarded_gate findITerm CLK]
-  set net       [$clock_pin getNet]
-  set driver    [[$net getFirstOutput] getInst]
-  while {[string match *delaybuf_* [$driver getName]]} {
-    set net    [[$driver findITerm A] getNet]
-    set driver [[$net getFirstOutput] getInst]
-  }
-  $clock_pin disconnect
-  $clock_pin connect $net
 
+proc clock_arrival {iterm} {
+  set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  get_property [get_pins $name] arrival_max_rise
+}
+
+proc mean_register_latency {clock} {
+  set sum   0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]
+        && [get_full_name [lindex [get_property $pin clocks] 0]] eq $clock} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  expr {$sum / $count}
+}
+
+proc balance_axi_gate {} {
+  set clock_pin [$::forwarded_gate findITerm CLK]
+  set core      [mean_register_latency core_clk]
+  set axi       [mean_register_latency axi_clk]
+  set subtree   [expr {$axi - [clock_arrival $clock_pin]}]
+  set target    [expr {$core - $subtree}]
+  lassign [$::forwarded_gate getLocation] gate_x gate_y
+
+  # Core tree nets near the gate with room for one more load
+  set best ""
+  set best_error 1e9
+  set reach [expr {400 * [$::block getDbUnitsPerMicron]}]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(clkbuf|delaybuf)_.*_core_clk(_regs)?$} $name]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net    [$output getNet]
+    lassign [$inst getLocation] x y
+    if {$net eq "NULL" || [llength [$net getITerms]] > 8
+        || abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+      continue
+    }
+    set error [expr {abs([clock_arrival $output] - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $net
+    }
+  }
+  puts [format "AXI gate: core registers %.3f ns, AXI registers %.3f ns, subtree %.3f ns, tap %s (%.3f ns off)" \
+    $core $axi $subtree [$best getName] $best_error]
+  $clock_pin disconnect
+  $clock_pin connect $best
+}
+
+proc remove_idle_delay_buffers {} {
   set removed 1
   set count   0
   while {$removed} {
@@ -57,12 +103,82 @@ proc ::report_clock_skew {args} {
       }
     }
   }
-  puts "AXI gate [$::forwarded_gate getName] clocked from [$driver getName], $count delay buffers removed"
+  puts "Delay buffers without loads removed: $count"
+}
+
+rename ::report_clock_skew ::report_clock_skew_stock
+proc ::report_clock_skew {args} {
+  forward_axi_clock
+  read_constraints func
   estimate_parasitics -placement
+
+  # Twice, since the new tap's wire moves the gate's own arrival
+  foreach pass {1 2} {
+    balance_axi_gate
+    remove_idle_delay_buffers
+    estimate_parasitics -placement
+  }
+  puts [format "AXI registers %.3f ns, core registers %.3f ns after balancing" \
+    [mean_register_latency axi_clk] [mean_register_latency core_clk]]
 
   rename ::report_clock_skew {}
   rename ::report_clock_skew_stock ::report_clock_skew
   uplevel 1 [list report_clock_skew {*}$args]
+}
+
+# The port left from the gate's own net, whose wire to the north edge then
+# slowed the gate by about 0.7 ns.  The AXI registers were clocked 0.6 ns
+# after the core registers (3.83 ns against 3.21 ns mean at slow, r07), and
+# every crossing from core_clk missed hold by up to 0.48 ns.  The port also
+# reached the pins about 1.4 ns before the AXI registers, so every s_axi_
+# input needed that much hold delay, which could not all be placed near the
+# north pins.  Once the tree stands, the port is driven by a buffer beside
+# the AXI tree's last branch towards the north, at the registers' depth, and
+# the gate drives its tree alone.
+proc forward_axi_clock {} {
+  set block    $::block
+  set port     [$block findBTerm s_axi_aclk]
+  set gate_net [$port getNet]
+  set frontier [list $gate_net]
+  set branch   ""
+  set best     1e12
+  set port_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      set loads   [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+      set buffers [lmap iterm $loads {expr {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}}]
+      if {[llength $buffers] && [llength $buffers] == [llength $loads] && [llength $loads] < 8
+          && [string match *leaf* [[lindex $buffers 0] getName]]} {
+        set driver   [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])}]
+        if {$distance < $best} {
+          set best   $distance
+          set branch $net
+        }
+      }
+      foreach buffer $buffers {
+        set output [[$buffer findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {$branch eq ""} {
+    utl::error FLW 40 "no branch of the AXI tree found for s_axi_aclk"
+  }
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] s_axi_aclk_driver]
+  set out    [odb::dbNet_create $block s_axi_aclk_forward]
+  $port disconnect
+  $port connect $out
+  [$driver findITerm A] connect $branch
+  [$driver findITerm X] connect $out
+  $driver setLocation {*}[[[$branch getFirstOutput] getInst] getLocation]
+  $driver setPlacementStatus PLACED
+  puts "s_axi_aclk driven from [$branch getName]"
 }
 
 # With both corners loaded, OpenSTA gives axi_clk the slow corner's latency

@@ -1,6 +1,6 @@
 # ============================================================================
 # grt_pre.tcl
-# Clock rules, forwarded clock and antenna diodes before global route
+# Clock rules and antenna diodes before global route
 # ============================================================================
 
 # The clock tree's wide-spacing rules are taken off.  Round the
@@ -15,53 +15,6 @@ foreach net [$block getNets] {
   }
 }
 puts "Clock nets without their non-default rule: $rules"
-
-# The forwarded AXI clock leaves from the gate's own net after the tree, so
-# it reached the port about 1.4 ns before the AXI registers, and every
-# s_axi_ input then needed that much hold delay, which could not all be
-# placed near the north pins.  The port is driven instead by a buffer beside
-# the tree's last branch towards the north, at the registers' depth.
-set port     [$block findBTerm s_axi_aclk]
-set gate_net [$port getNet]
-set frontier [list $gate_net]
-set branch   ""
-set best     1e12
-set port_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    set loads   [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
-    set buffers [lmap iterm $loads {expr {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}}]
-    if {[llength $buffers] && [llength $buffers] == [llength $loads] && [llength $loads] < 8
-        && [string match *leaf* [[lindex $buffers 0] getName]]} {
-      set driver   [[$net getFirstOutput] getInst]
-      lassign [$driver getLocation] x y
-      set distance [expr {abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])}]
-      if {$distance < $best} {
-        set best   $distance
-        set branch $net
-      }
-    }
-    foreach buffer $buffers {
-      set output [[$buffer findITerm X] getNet]
-      if {$output ne "NULL"} {
-        lappend next $output
-      }
-    }
-  }
-  set frontier $next
-}
-if {$branch ne ""} {
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] s_axi_aclk_driver]
-  set out    [odb::dbNet_create $block s_axi_aclk_forward]
-  $port disconnect
-  $port connect $out
-  [$driver findITerm A] connect $branch
-  [$driver findITerm X] connect $out
-  $driver setLocation {*}[[[$branch getFirstOutput] getInst] getLocation]
-  $driver setPlacementStatus PLACED
-  puts "s_axi_aclk driven from [$branch getName]"
-}
 
 # The partition's abstract gives no antenna figures, so the top's router
 # cannot see the gates behind a partition input.  Each such net gets a
