@@ -122,9 +122,11 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(LEVEL).odb $(BUILD)/route/timing.rpt F
 	$(call stamp,$(BUILD)/route/$(LEVEL).odb $(BUILD)/route/$(LEVEL)_func.spef flow/scripts/eco.tcl $(call hooks,eco) $(CORNER_FILES),$(ECO_VARS),openroad -version)
 # A second repair round on the first round's own extraction, taken by the
 # finish when FINAL_ECO_STAGE names it
+# A level may give that round a script of its own.
 FINAL_ECO_STAGE ?= eco
+ECO2_SCRIPT     ?= flow/scripts/eco.tcl
 $(BUILD)/eco2/inputs.sha: $(BUILD)/eco/$(LEVEL).odb $(BUILD)/eco/timing.rpt FORCE
-	$(call stamp,$(BUILD)/eco/$(LEVEL).odb $(BUILD)/eco/$(LEVEL)_func.spef flow/scripts/eco.tcl $(call hooks,eco2) $(CORNER_FILES),$(ECO_VARS),openroad -version)
+	$(call stamp,$(BUILD)/eco/$(LEVEL).odb $(BUILD)/eco/$(LEVEL)_func.spef $(ECO2_SCRIPT) $(call hooks,eco2) $(CORNER_FILES),$(ECO_VARS),openroad -version)
 $(BUILD)/final/inputs.sha: $(BUILD)/$(FINAL_ECO_STAGE)/$(LEVEL).odb FORCE
 	$(call stamp,$(BUILD)/$(FINAL_ECO_STAGE)/$(LEVEL).odb flow/scripts/finish.tcl $(call hooks,final) $(CORNER_FILES),$(FINAL_VARS),openroad -version)
 
@@ -132,7 +134,7 @@ $(eval $(call openroad_stage,cts,flow/scripts/cts.tcl,$(BUILD)/dpl/$(LEVEL).odb)
 $(eval $(call openroad_stage,grt,flow/scripts/global_route.tcl,$(BUILD)/cts/$(LEVEL).odb))
 $(eval $(call openroad_stage,route,flow/scripts/route.tcl,$(BUILD)/grt/$(LEVEL).odb))
 $(eval $(call openroad_stage,eco,flow/scripts/eco.tcl,$(BUILD)/route/$(LEVEL).odb))
-$(eval $(call openroad_stage,eco2,flow/scripts/eco.tcl,$(BUILD)/eco/$(LEVEL).odb))
+$(eval $(call openroad_stage,eco2,$(ECO2_SCRIPT),$(BUILD)/eco/$(LEVEL).odb))
 $(eval $(call openroad_stage,final,flow/scripts/finish.tcl,$(BUILD)/$(FINAL_ECO_STAGE)/$(LEVEL).odb))
 
 # Slack of every mode at both corners, one session per mode

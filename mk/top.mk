@@ -30,7 +30,7 @@ cts-top: place-top
 	$(TOP_FLOW) cts
 
 route-top: cts-top
-	$(TOP_FLOW) grt route eco
+	$(TOP_FLOW) grt route eco eco2
 
 finish-top: route-top
 	$(TOP_FLOW) final

@@ -1,0 +1,119 @@
+# ============================================================================
+# hold_eco.tcl
+# Hold repair of the routed top at the fast corner alone
+# ============================================================================
+
+# With both corners loaded, OpenSTA gives axi_clk the slow corner's latency
+# up to its gate at the fast corner too, so the two-corner rounds leave the
+# crossings between core_clk and axi_clk out of their hold repair.  This
+# round loads the fast corner alone, as sign-off times it, and repairs every
+# hold miss that is left, those crossings included.
+define_corners fast
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+set ::env(CORNER_LIB_FILES) {}
+source $::env(FRM_ROOT)/flow/scripts/open.tcl
+source $::env(FRM_ROOT)/flow/scripts/rc.tcl
+level_hook pre
+
+set ::clock_tree_built 1
+set block   [ord::get_db_block]
+set reports [file dirname $::env(STAGE_OUTPUT)]
+
+proc report_fast {label} {
+  set scene [sta::find_scene fast]
+  puts [format "%-12s %-5s fast wns %8.3f ns  hold %8.3f ns" $label $::env(SIGNOFF_MODE) \
+    [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+}
+
+read_constraints func
+read_corner_spef [file rootname $::env(STAGE_INPUT)]_func.spef
+est::set_parasitics_src placement
+report_fast routed
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+global_route -start_incremental
+
+# A delay cell for an s_axi_ port would be set beside the north pins, where
+# no row lies within the legalizer's reach (DPL-0036), so the ports are left
+# to the earlier rounds.
+foreach mode {func shift} {
+  read_constraints $mode
+  set_false_path -hold -from [get_clocks s_axi_aclk]
+  set_false_path -hold -to   [get_clocks s_axi_aclk]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -verbose
+  report_fast repair
+}
+read_constraints func
+
+# Only new cells move, into the row space that decap left
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new or changed cell go, and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Hold ECO: [dict size $touched] nets to route again"
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# ============================================================================
+# Route
+# ============================================================================
+
+set route_args [list -output_drc $reports/route_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ROUTE_END_ITERATION)]
+detailed_route {*}$route_args
+for {set round 0} {$round < $::env(ROUTE_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/antenna.rpt
+check_placement -verbose
+
+if {![design_is_routed]} {
+  utl::error FLW 60 "unrouted nets remain after the hold repair"
+}
+
+level_hook post
+
+write_db $::env(STAGE_OUTPUT)
