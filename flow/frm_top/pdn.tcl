@@ -108,9 +108,13 @@ foreach name {VDD VSS} {
         lappend straps $box
       }
     }
+    # Only the strap's own vias from TopMetal1 go.  Every other stack in
+    # its rows (Metal1 rails to the channel straps) stays.
     foreach strap $straps {
       foreach box [$swire getWires] {
-        if {[$box isVia] && [$box yMin] >= [$strap yMin] && [$box yMax] <= [$strap yMax]} {
+        if {[$box isVia] && [[$box getBlockVia] getTopLayer] eq $tm2
+            && [$box xMin] >= [$strap xMin] && [$box xMax] <= [$strap xMax]
+            && [$box yMin] >= [$strap yMin] && [$box yMax] <= [$strap yMax]} {
           odb::dbSBox_destroy $box
         }
       }
