@@ -48,8 +48,10 @@ global_route -start_incremental
 # to the earlier rounds.
 foreach mode {func shift} {
   read_constraints $mode
-  set_false_path -hold -from [get_clocks s_axi_aclk]
-  set_false_path -hold -to   [get_clocks s_axi_aclk]
+  if {[llength [get_clocks -quiet s_axi_aclk]]} {
+    set_false_path -hold -from [get_clocks s_axi_aclk]
+    set_false_path -hold -to   [get_clocks s_axi_aclk]
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -verbose
   report_fast repair
 }
