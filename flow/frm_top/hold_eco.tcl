@@ -101,13 +101,17 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 # Route
 # ============================================================================
 
-set route_args [list -output_drc $reports/route_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(ROUTE_END_ITERATION)]
-detailed_route {*}$route_args
-for {set round 0} {$round < $::env(ROUTE_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1
-  global_connect
+# The router goes over the whole die again even with nothing to route, so a
+# round without a change keeps its input's wires.
+if {[dict size $touched]} {
+  set route_args [list -output_drc $reports/route_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(ROUTE_END_ITERATION)]
   detailed_route {*}$route_args
+  for {set round 0} {$round < $::env(ROUTE_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    global_connect
+    detailed_route {*}$route_args
+  }
 }
 check_antennas -report_file $reports/antenna.rpt
 check_placement -verbose
