@@ -951,6 +951,37 @@ which takes a counter macro (784.48 um) with its halos. The counter
 macros face the spine centre with their pins.
 
 
+5.6 Clock trees
+---------------
+
+Each level's tree is built with leaf clusters of at most eight sinks,
+the kit's fanout limit, and trunk buffers every 100 um. The partition's
+views give the insertion delay at its ``core_clk`` pin, and the top's
+tree builder counts it, so the partitions' registers are balanced with
+the top's own registers and the counter macros.
+
+The tree builder treats the AXI divider's gate as a register and builds
+the AXI subtree below it, so the AXI registers would be clocked late by
+the subtree's own delay. After the tree is built, the gate is moved to
+the core tree net whose arrival at the slow corner equals the core
+registers' mean latency less that delay. In run r09 the AXI registers'
+mean latency at slow is 3.794 ns and the core registers' 3.798 ns.
+
+``s_axi_aclk`` is driven by an ``sg13g2_buf_8`` from the AXI subtree's
+branch nearest the north pin, one level above its leaves, so the gate
+drives its subtree alone and the forwarded clock leaves the chip about
+as late as the AXI registers are clocked.
+
+Hold is repaired at the slow and fast corners together after the tree
+and on the routed database. Those rounds leave out the paths between
+``core_clk`` and ``axi_clk``, because with both corners loaded OpenSTA
+gives ``axi_clk`` the slow corner's latency up to its gate at the fast
+corner too. A last round on the routed database loads the fast corner
+alone, as sign-off times it, and repairs every hold miss that is left,
+those paths included. The ``s_axi_`` ports are left out of the routed
+rounds, because their delay cells would be placed beside the north pins,
+where no row lies within the legalizer's reach.
+
 6. Power
 ========
 
