@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_pre.tcl
-# Repair of the routed top, axi_clk paths left out
+# Repair of the routed top, axi_clk paths left out, buffers kept
 # ============================================================================
 
 # With both corners loaded, OpenSTA gives axi_clk the slow corner's latency
@@ -22,6 +22,11 @@ if {[info commands ::repair_timing_stock] eq ""} {
     foreach clock $clocks {
       set_false_path $check -from $clock
       set_false_path $check -to   $clock
+    }
+    # Removing a buffer on the routed top stopped the repair with GRT-0703
+    # (no routed segment reaches a pin of the merged net, r09)
+    if {$check eq "-setup"} {
+      lappend args -skip_buffer_removal
     }
     uplevel 1 [list repair_timing_stock {*}$args]
     foreach clock $clocks {
