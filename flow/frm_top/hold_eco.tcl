@@ -67,6 +67,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+source $::env(FRM_ROOT)/flow/frm_top/hooks/eco_decap.tcl
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -35,3 +35,6 @@ if {[info commands ::repair_timing_stock] eq ""} {
     }
   }
 }
+
+# Room for the round's new and resized cells
+source $::env(FRM_ROOT)/flow/frm_top/hooks/eco_decap.tcl
