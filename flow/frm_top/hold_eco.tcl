@@ -32,6 +32,36 @@ read_corner_spef [file rootname $::env(STAGE_INPUT)]_func.spef
 est::set_parasitics_src placement
 report_fast routed
 
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# The first round leaves its antenna nets here, since its own antenna repair
+# stopped the router.  They are repaired before anything else in this
+# session, with room made in the decap beside each gate that breaks the
+# ratio.
+source $::env(FRM_ROOT)/flow/frm_top/hooks/eco_decap.tcl
+set route_args [list -output_drc $reports/route_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ROUTE_END_ITERATION)]
+for {set round 0} {$round < $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
+  if {![check_antennas -report_file $reports/antenna_$round.rpt]} {
+    break
+  }
+  set file  [open $reports/antenna_$round.rpt]
+  set gates [dict create]
+  foreach {line name} [regexp -all -inline -line {^\s*Pin:\s+(\S+)/[^/\s]+\s} [read $file]] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      dict set gates $name $inst
+    }
+  }
+  close $file
+  clear_decap_beside [dict values $gates]
+  repair_antennas sg13g2_antennanp -iterations 1
+  global_connect
+  detailed_route {*}$route_args
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -67,7 +97,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-source $::env(FRM_ROOT)/flow/frm_top/hooks/eco_decap.tcl
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -104,15 +133,11 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # The router goes over the whole die again even with nothing to route, so a
 # round without a change keeps its input's wires.
+# Antennas that the reroute makes are reported, not repaired, because a
+# repair after an incremental global route in one session stopped the
+# router in the first round.
 if {[dict size $touched]} {
-  set route_args [list -output_drc $reports/route_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(ROUTE_END_ITERATION)]
   detailed_route {*}$route_args
-  for {set round 0} {$round < $::env(ROUTE_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    global_connect
-    detailed_route {*}$route_args
-  }
 }
 check_antennas -report_file $reports/antenna.rpt
 check_placement -verbose

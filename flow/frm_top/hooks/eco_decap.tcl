@@ -8,34 +8,26 @@
 # (59 cells, DPL-0036, r09).  Before the round's legalization, decap cells
 # within 15 um along the row and one row up or down of each such cell go.
 # The cells to place are the ones that the round has not locked.
-rename ::detailed_placement ::detailed_placement_stock
-proc ::detailed_placement {args} {
+proc clear_decap_beside {insts} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set reach  [expr {round(15.0 * $dbu)}]
   set rows   [expr {round(3.78 * $dbu)}]
-  set decaps {}
-  foreach inst [$block getInsts] {
-    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-      lappend decaps $inst
-    }
-  }
+
   # Windows by row, so that each decap meets only those of its own row
   set windows [dict create]
-  set count   0
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]
-        && ![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-      set box [$inst getBBox]
-      set window [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-      for {set y [expr {[$box yMin] - $rows}]} {$y <= [$box yMin] + $rows} {incr y $rows} {
-        dict lappend windows [expr {$y / $rows}] $window
-      }
-      incr count
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set window [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+    for {set y [expr {[$box yMin] - $rows}]} {$y <= [$box yMin] + $rows} {incr y $rows} {
+      dict lappend windows [expr {$y / $rows}] $window
     }
   }
   set removed 0
-  foreach decap $decaps {
+  foreach decap [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$decap getMaster] getName]]} {
+      continue
+    }
     set box [$decap getBBox]
     set row [expr {[$box yMin] / $rows}]
     if {![dict exists $windows $row]} {
@@ -50,7 +42,19 @@ proc ::detailed_placement {args} {
       }
     }
   }
-  puts "Decap cells removed beside $count cells to place: $removed"
+  puts "Decap cells removed beside [llength $insts] cells: $removed"
+}
+
+rename ::detailed_placement ::detailed_placement_stock
+proc ::detailed_placement {args} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]
+        && ![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      lappend insts $inst
+    }
+  }
+  clear_decap_beside $insts
   rename ::detailed_placement {}
   rename ::detailed_placement_stock ::detailed_placement
   uplevel 1 [list detailed_placement {*}$args]
