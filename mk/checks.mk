@@ -156,8 +156,10 @@ test-decap:
 # ============================================================================
 
 # Every level from the checkout to GDS and views, both sign-off runs whole,
-# then the project's own checks.  Every step goes ahead when another fails,
-# and the table at the end gives each result.  It takes hours.
+# and the project's own checks.  The top's run, the longest, goes alongside
+# the own checks, after the partition's run, whose report its levels check
+# reads.  Every step goes ahead when another fails, and the
+# table at the end gives each result.  It takes hours.
 SIGNOFF_LOGS  = build/signoff/steps
 SIGNOFF_TABLE = $(SIGNOFF_LOGS)/summary.txt
 
@@ -193,7 +195,7 @@ signoff:
 	step build-top           $(SIGNOFF_MAKE) $(SIGNOFF_TOP_BUILD); \
 	step signoff-part        signoff run -j $(NUM_CORES) signoff/frm_part.toml --out build/signoff/frm_part; \
 	step signoff-top         signoff run -j $(NUM_CORES) signoff/frm_top.toml -D part_views=$(PART)/views \
-	                           --out build/signoff/frm_top; \
+	                           --out build/signoff/frm_top & \
 	step flat-timing         $(SIGNOFF_MAKE) flat-timing; \
 	step tm2-spacing-part    $(SIGNOFF_MAKE) tm2-spacing-part; \
 	step tm2-spacing-top     $(SIGNOFF_MAKE) tm2-spacing-top; \
@@ -206,7 +208,8 @@ signoff:
 	step scan-shift-part     scripts/scan_shift.sh frm_part; \
 	step scan-shift-top      scripts/scan_shift.sh frm_top; \
 	step check-floorplan     $(SIGNOFF_MAKE) check-floorplan; \
-	step check-floorplan-top $(SIGNOFF_MAKE) check-floorplan-top
+	step check-floorplan-top $(SIGNOFF_MAKE) check-floorplan-top; \
+	wait
 	@echo
 	@cat $(SIGNOFF_TABLE)
 	@grep -h '^FAIL' $(SIGNOFF_LOGS)/*.log | head -40 || true
