@@ -73,6 +73,25 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The repair legalizes each delay cell as it goes, and one found no free
+# site (hold8109, DPL-0036, r09), so decap goes beside every endpoint that
+# misses hold and beside its driver first.
+set ends [dict create]
+foreach mode {func shift} {
+  read_constraints $mode
+  foreach end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN_NS) \
+                 -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    foreach load [concat [list $pin] [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]] {
+      if {![catch {get_cells -quiet -of_objects $load} cell] && [llength $cell]} {
+        set inst [sta::sta_to_db_inst $cell]
+        dict set ends [$inst getName] $inst
+      }
+    }
+  }
+}
+clear_decap_beside [lsearch -all -inline -not [lmap inst [dict values $ends] {expr {[[$inst getMaster] isBlock] ? "" : $inst}}] ""]
+
 # A delay cell for an s_axi_ port would be set beside the north pins, where
 # no row lies within the legalizer's reach (DPL-0036), so the ports are left
 # to the earlier rounds.
