@@ -92,14 +92,16 @@ foreach mode {func shift} {
 }
 clear_decap_beside [lsearch -all -inline -not [lmap inst [dict values $ends] {expr {[[$inst getMaster] isBlock] ? "" : $inst}}] ""]
 
-# A delay cell for an s_axi_ port would be set beside the north pins, where
-# no row lies within the legalizer's reach (DPL-0036), so the ports are left
-# to the earlier rounds.
+# A delay cell for an input port is set on the straight line from its pin
+# to its first cell, which for the s_axi_ ports and the south scan inputs
+# lies over a partition or beside the pins, where no row is within the
+# legalizer's reach (scan_in[57], DPL-0036, r09).  Inputs are left to the
+# earlier rounds, and the s_axi_ ports' outputs with them.
 foreach mode {func shift} {
   read_constraints $mode
+  set_false_path -hold -from [all_inputs]
   if {[llength [get_clocks -quiet s_axi_aclk]]} {
-    set_false_path -hold -from [get_clocks s_axi_aclk]
-    set_false_path -hold -to   [get_clocks s_axi_aclk]
+    set_false_path -hold -to [get_clocks s_axi_aclk]
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -verbose
   report_fast repair
