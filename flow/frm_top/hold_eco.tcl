@@ -73,40 +73,48 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# A delay cell for an input port is set on the straight line from its pin
+# to its first cell, which for the s_axi_ ports and the south scan inputs
+# lies over a partition or beside the pins, where no row is within the
+# legalizer's reach (scan_in[57], DPL-0036, r09).  Inputs are left to the
+# earlier rounds, and the s_axi_ ports' outputs with them.
+#
 # The repair legalizes each delay cell as it goes, and one found no free
 # site (hold8109, DPL-0036, r09), so decap goes beside every endpoint that
-# misses hold and beside its driver first.
-set ends [dict create]
+# misses hold, and beside its driver, first.
+#
+# func comes before shift and is not read again: after shift, OpenSTA keeps
+# shift's reference-pin input delays beside func's, and func then read
+# -11 ns of setup at fast, so that the repair added one delay cell for 47
+# endpoints.
 foreach mode {func shift} {
-  read_constraints $mode
+  if {$mode ne "func"} {
+    read_constraints $mode
+  }
+  set_false_path -hold -from [all_inputs]
+  if {[llength [get_clocks -quiet s_axi_aclk]]} {
+    set_false_path -hold -to [get_clocks s_axi_aclk]
+  }
+
+  set ends [dict create]
   foreach end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN_NS) \
                  -group_path_count 10000 -endpoint_path_count 1] {
     set pin [get_property $end endpoint]
     foreach load [concat [list $pin] [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]] {
       if {![catch {get_cells -quiet -of_objects $load} cell] && [llength $cell]} {
         set inst [sta::sta_to_db_inst $cell]
-        dict set ends [$inst getName] $inst
+        if {![[$inst getMaster] isBlock]} {
+          dict set ends [$inst getName] $inst
+        }
       }
     }
   }
-}
-clear_decap_beside [lsearch -all -inline -not [lmap inst [dict values $ends] {expr {[[$inst getMaster] isBlock] ? "" : $inst}}] ""]
+  clear_decap_beside [dict values $ends]
 
-# A delay cell for an input port is set on the straight line from its pin
-# to its first cell, which for the s_axi_ ports and the south scan inputs
-# lies over a partition or beside the pins, where no row is within the
-# legalizer's reach (scan_in[57], DPL-0036, r09).  Inputs are left to the
-# earlier rounds, and the s_axi_ ports' outputs with them.
-foreach mode {func shift} {
-  read_constraints $mode
-  set_false_path -hold -from [all_inputs]
-  if {[llength [get_clocks -quiet s_axi_aclk]]} {
-    set_false_path -hold -to [get_clocks s_axi_aclk]
-  }
+  report_fast hold
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -verbose
   report_fast repair
 }
-read_constraints func
 
 # Only new cells move, into the row space that decap left
 set locked {}
