@@ -84,9 +84,8 @@ global_route -start_incremental
 # misses hold, and beside its driver, first.
 #
 # func comes before shift and is not read again: after shift, OpenSTA keeps
-# shift's reference-pin input delays beside func's, and func then read
-# -11 ns of setup at fast, so that the repair added one delay cell for 47
-# endpoints.
+# shift's reference-pin input delays beside func's, and func read again
+# gave -11 ns of setup at fast, which the repair would protect.
 foreach mode {func shift} {
   if {$mode ne "func"} {
     read_constraints $mode
