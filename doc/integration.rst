@@ -16,71 +16,52 @@ document.
 1. Deliverables
 ===============
 
-The hand-off views are built under ``build/`` of a clean checkout,
-either by the Makefile or by the stage rules of ``flow/level.mk``, which
-the Makefile calls for synthesis and placement. LEVEL stands for
-``frm_part`` or ``frm_top`` and MODE for ``func``, ``mbist`` or
-``shift``. The following table gives each view, its target and its
-state.
+The hand-off views are built under ``build/`` of a clean checkout by
+``make views-top``, which builds the partition and the top through every
+stage first, and they are collected in ``build/frm_top/handoff/``, the
+partition's in its folder ``frm_part/``. LEVEL stands for ``frm_part``
+or ``frm_top`` and MODE for ``func``, ``mbist`` or ``shift``. The
+following table gives each view and where the flow writes it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 34 20 22
+   :widths: 30 40 30
 
    * - View
-     - Path
-     - Target
-     - State
-   * - Synthesized netlist
-     - ``build/LEVEL/synth/LEVEL.v``
-     - ``make synth-part``, ``make synth-top``
-     - built, before scan stitching
-   * - Placed database
-     - ``build/LEVEL/dpl/LEVEL.odb``
-     - ``make place-part``, ``make place-top``
-     - built, chains stitched
-   * - Abstract LEF of ``frm_part``
-     - ``build/frm_part/abstract/frm_part.lef``
-     - ``make place-part``
-     - built from the placed database
-   * - Liberty of ``frm_part``, slow, typical and fast
-     - ``build/frm_part/abstract/frm_part_slow.lib``, ``_typ.lib``,
-       ``_fast.lib``
-     - ``make place-part``
-     - built from the placed database
-   * - SDC
-     - ``constraints/frm_part.sdc``, ``constraints/frm_top.sdc``
-     - none, kept in the repository
-     - section 5
-   * - Final database, DEF and netlist
-     - ``build/LEVEL/final/LEVEL.odb``, ``.def``, ``.v``
-     - ``final`` in ``flow/level.mk``
-     - not built
+     - Written to
+     - Hand-off name
+   * - Filled and merged top GDS, four partition instances
+     - ``build/frm_top/final/frm_top_filled.gds``
+     - ``frm_top.gds``
+   * - Partition GDS
+     - ``build/frm_part/final/frm_part.gds``
+     - ``frm_part/frm_part.gds``
+   * - LEF, one for each level
+     - ``build/LEVEL/views/LEVEL.lef``
+     - ``frm_top.lef``, ``frm_part/frm_part.lef``
+   * - Liberty at slow, typical and fast, one session per corner, from
+       an SDC without driving cells
+     - ``build/LEVEL/views/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - same names
+   * - Final netlist, scan-stitched, with fill and spares
+     - ``build/LEVEL/final/LEVEL.v``
+     - ``frm_top.v``, ``frm_part/frm_part.v``
+   * - SPEF, nominal extraction, one for each mode
+     - ``build/LEVEL/final/LEVEL_MODE.spef``
+     - ``frm_top.spef`` (``func``)
+   * - SDC, every mode from one file
+     - ``constraints/LEVEL.sdc``
+     - ``frm_top.sdc``, ``frm_part/frm_part.sdc``
    * - Spare-cell map
      - ``build/LEVEL/final/spare_cells.txt``
-     - ``final`` in ``flow/level.mk``
-     - not built
-   * - SPEF, one for each mode
-     - ``build/LEVEL/final/LEVEL_MODE.spef``
-     - ``timing-final`` in ``flow/level.mk``
-     - not built
-   * - GDS
-     - ``build/LEVEL/final/LEVEL.gds``
-     - ``gds`` in ``flow/level.mk``
-     - not built
-   * - LEF and Liberty of ``frm_top``
-     -
-     - none
-     - no target
+     - ``frm_top_spare_cells.txt``
 
-The Makefile's own targets stop at detailed placement, and
-``make signoff`` reports the clock tree, routing, fill and final views
-as not built. The later stages are run from the checkout, for example
-as ``make -f flow/level.mk LEVEL=frm_part gds``. The spare-cell map
-lists every spare cell with its group, cell, place, orientation and the
-tie net on each input, for metal ECOs. The views built today come from
-placement with ideal clocks and estimated parasitics, and any figure
-taken from them is an estimate.
+The spare-cell map lists every spare cell with its group, cell, place,
+orientation and the tie net on each input, for metal ECOs. The SPEF is
+the kit's nominal extraction. Sign-off extracts the layout again and
+scales capacitance by 1.12 at slow and 0.88 at fast, and the flow writes
+copies of each SPEF scaled the same way beside it. The state of
+each view's checks is in section 6.
 
 
 2. Instantiating frm_top
