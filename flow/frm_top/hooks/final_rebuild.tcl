@@ -10,4 +10,13 @@ foreach lef [concat $::env(ADDITIONAL_LEFS) $::env(BLOCK_LEFS)] {
   read_lef $lef
 }
 read_def $::env(REBUILD_DEF)
+
+# DEF carries no global connection rules, which the fill cells need
+add_global_connection -net VDD -pin_pattern {^VDD$}      -power
+add_global_connection -net VSS -pin_pattern {^VSS$}      -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
 write_db $::env(REBUILD_ODB)
