@@ -199,8 +199,10 @@ $(VIEWS)/$(LEVEL).lef: $(VIEWS)/inputs.sha
 	  || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
 
-# The top merges the block's GDS and reads its netlist from the same folder
-$(VIEWS)/$(LEVEL).gds: $(BUILD)/final/$(LEVEL).gds
+# The top merges the block's GDS and reads its netlist from the same folder.
+# A level whose hand-off GDS is made elsewhere names it in VIEWS_GDS.
+VIEWS_GDS ?= $(BUILD)/final/$(LEVEL).gds
+$(VIEWS)/$(LEVEL).gds: $(VIEWS_GDS)
 	cp $< $@
 $(VIEWS)/$(LEVEL).v: $(BUILD)/final/$(LEVEL).odb
 	cp $(BUILD)/final/$(LEVEL).v $@

@@ -171,3 +171,6 @@ export ECO_WEAK_BUFFER      = sg13g2_buf_8
 export ECO2_SCRIPT          = flow/frm_top/hold_eco.tcl
 export FINAL_ECO_STAGE      = eco2
 export FINAL_FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# The views folder takes the merged, filled GDS that mk/top.mk streams
+VIEWS_GDS = $(FRM_ROOT)/build/frm_top/final/frm_top_filled.gds
