@@ -273,22 +273,20 @@ clocks are propagated and the port delays follow the built tree.
 6. Status and known limits
 ==========================
 
-Both levels are placed, not routed. The following is not done yet:
+The partition is signed off on its own. The top is routed, filled and
+streamed with its four partition instances, but it is not signed off,
+and its views have not been written yet. The following limits stand
+(run r09; signoff/pending gives each with its figure):
 
-- No clock tree, routing or fill has been built at either level, so
-  there is no final database, final netlist, SPEF, GDS or spare-cell
-  map. The top was placed against the partition's abstract, and
-  placement timing does not yet close at the top (run records in
-  ``runs/``).
-- The ``gds`` rule streams one level with its own macros. The merged top
-  GDS, holding the four partition layouts, has no rule yet, and no
-  target writes a LEF or Liberty view of ``frm_top``.
-- The block is not signed off. ``make signoff`` runs only the lock,
-  design and bench groups and the early check of each level. Timing
-  with extracted parasitics, DRC, LVS, antennas, IR drop, the TM2.bR
-  measurement, flat timing and memory BIST on the final netlist have not
-  been run.
-- The top-level testbench has not passed yet, and RTL freeze has not
-  been declared.
+- Setup misses by 1.02 ns at the slow corner on seven add-bus output
+  registers of the interleaver, in ``func`` and ``mbist``. Hold is met
+  at both corners.
+- Static IR drop at the top is about 2% on each rail against its 1%
+  share, worst at the spine's centre.
+- The layout holds one VDD to VSS short on TopMetal2 in a north bridge
+  band, one net over the antenna ratio and Metal2 spacing markers where
+  the partitions sit in the merged GDS.
+- The clock slew at four clock pins exceeds the limit at the typical
+  corner.
 - No capture mode is constrained and no test patterns are delivered.
   Only the shift is timed and simulated.

@@ -4,8 +4,11 @@ Dapaong-FRM runs
 
 Each run below decided something, and its record gives the tool lines, the
 diagnosis and what followed. Timing is at the slow corner
-(slow_1p08V_125C) in ``func`` unless a record says otherwise. Figures rest
-on the kit's SRAM Liberty, which is characterized at three corners.
+(slow_1p08V_125C) in ``func`` unless a record says otherwise. The top's
+rows of r09 come from sessions of one corner (hold: the worse of the
+corners measured), because the flow's sessions of two corners misreport
+``axi_clk``. Figures rest on the kit's SRAM Liberty, which is
+characterized at three corners.
 
 1. Runs
 =======
@@ -31,6 +34,12 @@ r06      frm_part  detailed route     -0.697    -2.027     +0.013  0         0  
 r06      frm_part  repair (eco)       -0.150    -0.220     +0.082  0         0     452,745
 r06      frm_part  final (eco2)       +0.142    0.000      +0.083  0         0     452,816
 r07      frm_top   global route       -0.387    -5.434     -1.339  0         162   721,164
+r09      frm_part  final (eco2)       +0.142    0.000      +0.083  0         0     452,816
+r09      frm_top   clock tree         -0.470    -0.470     -0.090  \-        \-    \-
+r09      frm_top   global route       +0.380    0.000      -0.230  0         \-    \-
+r09      frm_top   detailed route     -1.400    -29.930    -0.110  0         0     \-
+r09      frm_top   repair (eco)       -1.380    -3.290     -0.120  0         0     \-
+r09      frm_top   final (eco2)       -1.020    -2.480     +0.040  0         FINAL_DRC  749,180
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records
@@ -53,3 +62,6 @@ r07      frm_top   global route       -0.387    -5.434     -1.339  0         162
   sign-off run.
 - ``r08_own_checks.rst``: the project's own final-layout checks on r06
   and r07.
+- ``r09_top_routed.rst``: ``make signoff`` in a fresh clone, the
+  partition rebuilt to the same figures, the top routed, repaired,
+  filled and streamed, with its whole sign-off run and the own checks.

@@ -12,17 +12,26 @@ with stuff control from the buffer fill. The top holds the AXI4-Lite
 register file, the error counters, the credit-based add-bus interleaver,
 the 72-bit through bus and the memory BIST controller.
 
-![frm_part final layout, run r06](runs/images/r06_partition_final.png)
+![frm_top final layout, run r09](runs/images/r09_top_final.png)
 
 The design is **not signed off**. The partition is signed off on its own:
-its whole `signoff run` gives SIGNOFF PASS (run r06, commit d968c38). The
-top has been through its clock tree and a global route without overflow
-(run r07), but not detailed routing; its merged, filled GDS was streamed
-from the unrouted database, and its whole sign-off run fails on routing,
-timing, grid and decks. The RTL is frozen at commit e25ef43. Figures below
-name the run that made them. Runs r06 to r08 ran on the RTL of commit
-e25ef43 with the scripts of commits e8b5810 (partition) and fb6a43b
-(top), except the top's grid fix, which has not run yet.
+its whole `signoff run` gives SIGNOFF PASS (run r06, commit d968c38), and
+`make signoff` in a fresh clone rebuilt it from its RTL to the same
+figures and the same verdict (run r09). The top is routed, repaired on
+the routed database, filled and streamed as the merged GDS with its four
+partition instances (run r09), but its whole sign-off run has not
+passed: setup misses by 1.021 ns on seven add-bus endpoints, static IR
+drop is about 2% on each rail against the top's 1% share, and the layout
+has one VDD to VSS short, one antenna net, metal density under the kit's
+minimum and four clock pins over the slew limit. That run passed 14
+checks, and 9 more failed only on rows of signoff/pending that had
+nothing under them, which are now removed. The top's hand-off views are
+not written yet. `make signoff` has not completed end to end: in the
+clone its top build stopped six times on faults of the top's flow
+scripts, each fixed in a commit and continued, and the top's last
+sign-off run and own checks were run by hand. The RTL is frozen at
+commit e25ef43. Figures below name the run that made them. Run r09 ran
+the RTL of commit e25ef43 with the scripts of commit 9c72de2.
 
 ## Targets
 
@@ -32,8 +41,8 @@ measured results.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at slow, 1.08 V, 125 C, partition | 7.5188 ns, no negative slack | setup +0.142 ns, hold +0.083 ns (fast), every mode | r06 sign-off |
-| Core clock at slow, top | 7.5188 ns, no negative slack | not timed routed; at global route WNS -0.387 ns, hold -1.339 ns (flow's estimate) | r07 |
-| Flat timing of the whole chip | no negative slack | partition alone +0.142 ns, hold +0.083 ns; whole chip not run (no routed top) | r08 |
+| Core clock at slow, top | 7.5188 ns, no negative slack | setup -1.021 ns in func and mbist (7 add-bus endpoints of the interleaver), shift met; hold met at slow and fast | r09 sign-off |
+| Flat timing of the whole chip | no negative slack | setup -1.021 ns (the same 7 endpoints), hold -0.069 ns at fast (5 scan-data pins) | r09 |
 | Partition cells (no buffers, ties) | 17,000 planned, 34,000 ceiling | 17,870 (synthesized 19,613 with buffers) | r04, r06 |
 | Top own cells (no buffers, ties) | 13,000 planned, 26,000 ceiling | 20,758 | r04 |
 | Partition utilization, aspect | 52%, 1.5:1 | 52.25% placed, 58.61% final; 1.500 | r04, r06 |
@@ -45,12 +54,12 @@ measured results.
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 86.7%, 95% | r06 sign-off |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 93.3%, 75% | bench, commit 0a54e8e |
 | Coverage, lines and branches | 90% each | partition 99.15%, 98.74%; top 98.63%, 97.42% | bench, commit 0a54e8e |
-| Static IR drop at full load | 0.6% partition, 1.0% top | partition 0.287% (VDD), 0.082% (VSS); top not measured (no routed top) | r06, r07 |
-| Spare cells | 1.5% of cell area, every flop within 150 um | partition 2.06%, 123.6 um; top 1.66%, 127.7 um | r08 |
-| Decap | 60% of the row space left after routing | partition 75.2%; top 0% (open) | r08 |
-| DRC, LVS, antennas | clean | partition clean; top open (unrouted: 162 DRC markers, LVS opens) | r06, r07 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | none under 5 um over 50 um in the r07 top GDS (4 lines wider than 5 um); to be measured again after the grid fix | r08 |
-| Power, full load | | partition 49.27 mW | r06 sign-off |
+| Static IR drop at full load | 0.6% partition, 1.0% top | partition 0.287% (VDD), 0.082% (VSS); top 1.997% (VDD), 2.081% (VSS) | r06, r09 sign-off |
+| Spare cells | 1.5% of cell area, every flop within 150 um | partition 2.06%, 123.6 um; top 1.60%, 127.8 um | r08, r09 |
+| Decap | 60% of the row space left after routing | partition 75.2%; top 67.9% | r08, r09 |
+| DRC, LVS, antennas | clean | partition clean; top: metal density under the minimum (M2.j, M3.j, M2Fil.h to M5Fil.h), LVS one short (VDD with VSS, TopMetal2 in a north bridge band), one antenna net (ratio 279.58 against 200) | r06, r09 sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | none under 5 um over 50 um in the top's final GDS (4 lines wider than 5 um) | r09 |
+| Power, full load | | partition 49.27 mW; whole chip 241.23 mW | r06, r09 sign-off |
 
 ## Status
 
@@ -60,11 +69,11 @@ measured results.
 | RTL of both levels | frozen at commit e25ef43 |
 | Testbench, 12 runs | all pass on the RTL and on the partition's netlists, about 30 s of simulation |
 | Mutants and coverage | in CI, both levels above their bars |
-| Four-state reset check, scan shift | pass on the RTL and the placed netlists (62 chains, r08) |
-| Partition | routed, filled, streamed, views written; SIGNOFF PASS (r06) |
-| Top | clock tree and global route (r07); no detailed route, ECO or views; 13 sign-off checks pass, routing, timing, grid and decks open |
-| Flat timing, TM2.bR, spares, decap checks | written, each seen to fail on a bad input; all pass on the partition, top decap open, whole-chip flat timing not run (r08) |
-| `make signoff` | written (dry run only); not run end to end |
+| Four-state reset check, scan shift | pass on the RTL and the netlists; shift through all 62 chains of the final top (r09) |
+| Partition | routed, filled, streamed, views written; SIGNOFF PASS (r06, and again from a fresh clone in r09) |
+| Top | routed, repaired in two rounds, filled, merged GDS streamed (r09); views not written; sign-off open: setup, IR drop, one short, one antenna net, clock slew at four clock pins, metal density |
+| Flat timing, TM2.bR, spares, decap checks | written, each seen to fail on a bad input; TM2.bR, spares and decap pass at both levels, whole-chip flat timing fails on the top's setup and 5 hold pins (r09) |
+| `make signoff` | run in a fresh clone: partition built and signed off; the top's build stopped six times on flow faults, each fixed, and the top's last sign-off run was made by hand (r09); not run end to end in one pass |
 
 Open items with their figures are in signoff/pending. The SDCs set no
 clock-path slew limit, so the clock-slew check has nothing to judge.
