@@ -173,8 +173,10 @@ The cause in the repair rounds was not found.
   built and signed off the partition (SIGNOFF PASS, 30 checks, the same
   figures as r06), then stopped in the top's build six times; each stage
   went on from the commit that fixed it, and the top's sign-off run and
-  own checks were then run by hand, as listed above. The xcheck of the
-  final netlists and the floorplan checks were not run on this layout.
+  own checks were then run by hand, as listed above. The four-state
+  reset check on the final netlists of both levels
+  (``scripts/xcheck.sh``) passed as well. The floorplan checks were not
+  run on this layout.
 - The top's hand-off views were not written: ``views-top`` first streamed
   the top without its partitions (fixed) and was then stopped, because it
   streams the merged GDS again and the sign-off run was reading it.
