@@ -274,8 +274,9 @@ clocks are propagated and the port delays follow the built tree.
 ==========================
 
 The partition is signed off on its own. The top is routed, filled and
-streamed with its four partition instances, but it is not signed off,
-and its views have not been written yet. The following limits stand
+streamed with its four partition instances, and the hand-off folder of
+section 1 is complete, but the top is not signed off. The following
+limits stand
 (run r09; signoff/pending gives each with its figure):
 
 - Setup misses by 1.02 ns at the slow corner on seven add-bus output

@@ -177,9 +177,11 @@ The cause in the repair rounds was not found.
   reset check on the final netlists of both levels
   (``scripts/xcheck.sh``) passed as well. The floorplan checks were not
   run on this layout.
-- The top's hand-off views were not written: ``views-top`` first streamed
-  the top without its partitions (fixed) and was then stopped, because it
-  streams the merged GDS again and the sign-off run was reading it.
+- ``views-top`` first streamed the top without its partitions (fixed in
+  commit e56f3d3). It also streams the merged GDS again each time, so it
+  was run only after the sign-off run, which reads that GDS, had ended;
+  it then wrote the top's LEF and Liberty at three corners, one session
+  each, and filled ``build/frm_top/handoff/``.
 - The setup miss on the add-bus output path needs a register stage in
   the interleaver's FIFO read, or a repair round at the slow corner on
   the routed parasitics; neither was made.

@@ -25,8 +25,9 @@ drop is about 2% on each rail against the top's 1% share, and the layout
 has one VDD to VSS short, one antenna net, metal density under the kit's
 minimum and four clock pins over the slew limit. That run passed 14
 checks, and 9 more failed only on rows of signoff/pending that had
-nothing under them, which are now removed. The top's hand-off views are
-not written yet. `make signoff` has not completed end to end: in the
+nothing under them, which are now removed. The hand-off views of both
+levels are written by `make views-top`. `make signoff` has not completed
+end to end: in the
 clone its top build stopped six times on faults of the top's flow
 scripts, each fixed in a commit and continued, and the top's last
 sign-off run and own checks were run by hand. The RTL is frozen at
@@ -71,7 +72,7 @@ measured results.
 | Mutants and coverage | in CI, both levels above their bars |
 | Four-state reset check, scan shift | pass on the RTL and the netlists; shift through all 62 chains of the final top (r09) |
 | Partition | routed, filled, streamed, views written; SIGNOFF PASS (r06, and again from a fresh clone in r09) |
-| Top | routed, repaired in two rounds, filled, merged GDS streamed (r09); views not written; sign-off open: setup, IR drop, one short, one antenna net, clock slew at four clock pins, metal density |
+| Top | routed, repaired in two rounds, filled, merged GDS streamed, hand-off views written (r09); sign-off open: setup, IR drop, one short, one antenna net, clock slew at four clock pins, metal density |
 | Flat timing, TM2.bR, spares, decap checks | written, each seen to fail on a bad input; TM2.bR, spares and decap pass at both levels, whole-chip flat timing fails on the top's setup and 5 hold pins (r09) |
 | `make signoff` | run in a fresh clone: partition built and signed off; the top's build stopped six times on flow faults, each fixed, and the top's last sign-off run was made by hand (r09); not run end to end in one pass |
 
