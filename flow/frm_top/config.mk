@@ -99,12 +99,21 @@ export SCAN_SYNC_FIRST_STAGE = meta
 # edge pins, whose Metal3 the rail's via stacks would short.  Its two rails
 # stand exactly 5 um apart, the least that TM2.bR allows for lines over
 # 5 um wide.
-export PDN_RING_WIDTH_UM = 14.0
-export PDN_RING_GAP_UM   = 5.0
-export PDN_TM1_WIDTH_UM  = 4.0
-export PDN_TM1_PITCH_UM  = 60.0
-export PDN_TM2_WIDTH_UM  = 4.8
-export PDN_TM2_PITCH_UM  = 60.0
+export PDN_RING_WIDTH_UM       = 14.0
+export PDN_RING_GAP_UM         = 5.0
+
+# The partitions' TopMetal1 pins lie at 22.68 and 52.68 um (mod 60) from the
+# core's west edge over the west half and at 3.24 and 33.24 um over the
+# east half.  Core straps centred at 13 and 43 um keep at least 2 um from
+# the 8 um spine lines drawn over those pins in both halves.  The wide
+# TopMetal2 straps spread each tap's current over the partitions' pins
+# (static drop 2.0% with 4.8 um straps and no spine lines, r09).
+export PDN_TM1_WIDTH_UM        = 4.0
+export PDN_TM1_PITCH_UM        = 60.0
+export PDN_TM1_OFFSET_UM       = 13.0
+export PDN_SPINE_LINE_WIDTH_UM = 8.0
+export PDN_TM2_WIDTH_UM        = 18.0
+export PDN_TM2_PITCH_UM        = 60.0
 
 # ============================================================================
 # Placement
