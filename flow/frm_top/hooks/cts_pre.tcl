@@ -202,3 +202,50 @@ if {[info commands ::repair_timing_stock] eq ""} {
     }
   }
 }
+
+# The shared spare script hangs every spare flop on one clock net, here the
+# through-bus clock, whose registers lie only at the spine's ends.  The tree
+# builder then fed distant spares from trunk nets, and four of them broke
+# the clock slew limit (257.55 ps at typ, r09).  Before the tree is built,
+# each spare flop takes the clock net of the nearest functional flop.
+rename ::repair_clock_inverters ::repair_clock_inverters_stock
+proc ::repair_clock_inverters {args} {
+  set flops  {}
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+    } else {
+      lappend flops [list {*}[$inst getLocation] [$clock getNet]]
+    }
+  }
+  foreach spare $spares {
+    lassign [$spare getLocation] x y
+    set nearest ""
+    set distance inf
+    foreach flop $flops {
+      lassign $flop flop_x flop_y net
+      set d [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set nearest  $net
+      }
+    }
+    set pin [$spare findITerm CLK]
+    $pin disconnect
+    $pin connect $nearest
+  }
+  puts "Spare flops on their nearest flop's clock net: [llength $spares]"
+
+  rename ::repair_clock_inverters {}
+  rename ::repair_clock_inverters_stock ::repair_clock_inverters
+  uplevel 1 [list repair_clock_inverters {*}$args]
+}
