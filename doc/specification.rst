@@ -683,7 +683,9 @@ valid bytes in its high bytes, and its unused low bytes are 0x00. A DS3
 frame is therefore 196 words and an E3 frame 194 words.
 
 Completed words wait in one word FIFO of 64 words for all 36 channels,
-in order of completion, so the words of one channel stay in order. If
+in order of completion, so the words of one channel stay in order. The
+FIFO's read pointer is one-hot, so each entry has a select register of
+its own and the read multiplexer needs no decoder. If
 the FIFO is full, a completed word is dropped and the sticky status bit
 ILV_DROP is set. A frame that is cut short (by a channel disable or an
 early frame pulse) loses its unfinished last word, because the next
@@ -997,9 +999,11 @@ frm_part    Metal5            horizontal straps over the macros, crossing their 
 frm_part    TopMetal1         vertical straps, the partition's supply pins
 frm_top     Metal1            followpins on the spine rows
 frm_top     TopMetal1         core ring, vertical straps in spine, channels and margins,
-                              and straps on the counter macros' Metal4 supply pins
+                              spine lines in line with the partitions' pins, a second
+                              layer under VDD's north and south ring sides, and straps
+                              on the counter macros' Metal4 supply pins
 frm_top     TopMetal2         core ring, horizontal straps over the whole core that join
-                              the partitions' TopMetal1 pins
+                              the partitions' TopMetal1 pins, bridges and jumpers
 =========== ================= ==========================================================
 
 Each rail is fed at five TopMetal2 tap points on the core ring, three on
@@ -1011,11 +1015,23 @@ the IR analysis.
 
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side
 by side for over 50 um (TM2.bR), in straps and rings alike. The straps
-are 4.8 um wide. The two ring lines are 14 um wide and 5 um apart, so
-they meet the rule exactly, and a project script measures it on the
-final top GDS. Each partition's TopMetal1 supply pins are joined from
-the TopMetal2 straps by short bridges, and no core strap runs in a
-bridge's band.
+are 18 um wide at a pitch of 60 um for each rail pair, so they stand
+12 um apart. The two ring lines are 14 um wide and 5 um apart, so they
+meet the rule exactly, and a project script measures it on the final top
+GDS.
+
+Over the partitions the only vertical conductors are the partitions'
+own TopMetal1 pins, 3 um wide every 30 um. Every pin is joined to its
+ring side by a bridge over the partition's edge band, 10 um wide outside
+the partition. VDD's bridges pass under the VSS ring on TopMetal1, and
+VDD's north and south ring sides are doubled on TopMetal1. Each pin of a
+north partition lies in line with the same pin of the south partition
+below it, and an 8 um TopMetal1 line crosses the spine between the two.
+It joins every TopMetal2 strap of its net on the way and reaches each
+pin by a TopMetal2 jumper over the partition's spine edge. No core strap
+runs in a bridge's or a jumper's band. The core's own TopMetal1 straps
+are placed so that they keep 2 um from the spine lines over both halves
+of the die.
 
 Static IR drop scales with power, so the limit of 2% at 1.25 times
 full-load power is 1.6% at the workload's full load. Drops of the two

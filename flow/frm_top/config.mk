@@ -171,7 +171,10 @@ export ROUTE_END_ITERATION  = 64
 # router's first passes over the whole die
 export ROUTE_ANTENNA_ROUNDS = 1
 export ECO_SETUP_MARGIN_NS  = 0.3
-export ECO_HOLD_MARGIN_NS   = 0.05
+# Flat timing of the whole chip read hold 0.11 ns below the last round's
+# own fast report on chain links between the interleaver's gated branches
+# (-0.069 against +0.041 ns, r09), so the routed rounds keep 0.12 ns
+export ECO_HOLD_MARGIN_NS   = 0.12
 export ECO_SLEW_MARGIN_PCT  = 20
 export ECO_CAP_MARGIN_PCT   = 20
 export ECO_WEAK_SLEW_NS     = 1.5

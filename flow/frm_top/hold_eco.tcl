@@ -27,10 +27,13 @@ proc report_fast {label} {
     [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
 }
 
-read_constraints func
-read_corner_spef [file rootname $::env(STAGE_INPUT)]_func.spef
-est::set_parasitics_src placement
-report_fast routed
+set antennas_only [info exists ::env(HOLD_ECO_ANTENNAS_ONLY)]
+if {!$antennas_only} {
+  read_constraints func
+  read_corner_spef [file rootname $::env(STAGE_INPUT)]_func.spef
+  est::set_parasitics_src placement
+  report_fast routed
+}
 
 # ============================================================================
 # Antennas
@@ -60,6 +63,11 @@ for {set round 0} {$round < $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
   global_connect
   detailed_route {*}$route_args
+}
+if {$antennas_only} {
+  check_antennas -report_file $reports/antenna.rpt
+  write_db $::env(STAGE_OUTPUT)
+  exit
 }
 
 set before [dict create]
@@ -161,13 +169,10 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # The router goes over the whole die again even with nothing to route, so a
 # round without a change keeps its input's wires.
-# Antennas that the reroute makes are reported, not repaired, because a
-# repair after an incremental global route in one session stopped the
-# router in the first round.
 if {[dict size $touched]} {
   detailed_route {*}$route_args
 }
-check_antennas -report_file $reports/antenna.rpt
+set antennas [check_antennas -report_file $reports/antenna_hold.rpt]
 check_placement -verbose
 
 if {![design_is_routed]} {
@@ -176,4 +181,18 @@ if {![design_is_routed]} {
 
 level_hook post
 
+# A repair after an incremental global route in one session stopped the
+# router in its first round (r09), and one net the reroute made broke the
+# antenna ratio (279.58, r09).  The reroute's antenna nets are therefore
+# repaired in a session of its own, which writes the stage's output.
+if {$antennas} {
+  set routed $reports/hold_routed.odb
+  write_db $routed
+  set ::env(STAGE_INPUT)            $routed
+  set ::env(HOLD_ECO_ANTENNAS_ONLY) 1
+  exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(FRM_ROOT)/flow/frm_top/hold_eco.tcl \
+    >@ stdout 2>@ stderr
+  exit
+}
+check_antennas -report_file $reports/antenna.rpt
 write_db $::env(STAGE_OUTPUT)
