@@ -39,7 +39,7 @@ r09      frm_top   clock tree         -0.470    -0.470     -0.090  \-        \- 
 r09      frm_top   global route       +0.380    0.000      -0.230  0         \-    \-
 r09      frm_top   detailed route     -1.400    -29.930    -0.110  0         0     \-
 r09      frm_top   repair (eco)       -1.380    -3.290     -0.120  0         0     \-
-r09      frm_top   final (eco2)       -1.020    -2.480     +0.040  0         FINAL_DRC  749,180
+r09      frm_top   final (eco2)       -1.020    -2.480     +0.040  0         0     749,180
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records

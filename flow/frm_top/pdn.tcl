@@ -230,8 +230,14 @@ foreach name {VDD VSS} {
         set side [expr {[$box yMin] > $middle ? "north" : "south"}]
         set ring($name,$side) [list [$box yMin] [$box yMax]]
       } elseif {[$box getWireShapeType] eq "STRIPE" && [$box yMax] <= [$core yMax]} {
-        set strap_north [expr {max($strap_north, [$box yMax])}]
-        set strap_south [expr {min($strap_south, [$box yMin])}]
+        if {[$box yMax] > $strap_north} {
+          set strap_north     [$box yMax]
+          set strap_north_net $name
+        }
+        if {[$box yMin] < $strap_south} {
+          set strap_south     [$box yMin]
+          set strap_south_net $name
+        }
       }
     }
   }
@@ -239,7 +245,8 @@ foreach name {VDD VSS} {
 
 # Outside the partitions a bridge is 10 um wide and joins its ring and its
 # TopMetal1 run by arrays of four columns.  On the 3 um pin only one column
-# fits.
+# fits.  A VSS bridge also runs on into the last core strap where that strap
+# is VSS.
 set bridge_w    [expr {round(10.0 * $dbu)}]
 set bridge_cols 4
 set bridges  0
@@ -281,7 +288,8 @@ foreach inst [$block getInsts] {
           set obs_edge [expr {[$box yMin] + $band_end + $run}]
           set low      [expr {$strap_north + $clear}]
           if {$name eq "VSS"} {
-            odb::dbSBox_create $swire $tm2 $w1 $low $w2 [expr {$inner_low + $clear}] STRIPE
+            set reach [expr {$strap_north_net eq $name ? $strap_north - 2 * $dbu : $low}]
+            odb::dbSBox_create $swire $tm2 $w1 $reach $w2 [expr {$inner_low + $clear}] STRIPE
           } else {
             odb::dbSBox_create $swire $tm2 $w1 $low $w2 [expr {$inner_low - 3 * $dbu}] STRIPE
             odb::dbSBox_create $swire $tm1 $w1 $obs_edge $w2 $outer_high STRIPE
@@ -295,7 +303,8 @@ foreach inst [$block getInsts] {
           set obs_edge [expr {[$box yMax] - $band_end - $run}]
           set high     [expr {$strap_south - $clear}]
           if {$name eq "VSS"} {
-            odb::dbSBox_create $swire $tm2 $w1 [expr {$inner_high - $clear}] $w2 $high STRIPE
+            set reach [expr {$strap_south_net eq $name ? $strap_south + 2 * $dbu : $high}]
+            odb::dbSBox_create $swire $tm2 $w1 [expr {$inner_high - $clear}] $w2 $reach STRIPE
           } else {
             odb::dbSBox_create $swire $tm2 $w1 [expr {$inner_high + 3 * $dbu}] $w2 $high STRIPE
             odb::dbSBox_create $swire $tm1 $w1 $outer_low $w2 $obs_edge STRIPE
