@@ -207,7 +207,10 @@ if {[info commands ::repair_timing_stock] eq ""} {
 # through-bus clock, whose registers lie only at the spine's ends.  The tree
 # builder then fed distant spares from trunk nets, and four of them broke
 # the clock slew limit (257.55 ps at typ, r09).  Before the tree is built,
-# each spare flop takes the clock net of the nearest functional flop.
+# each spare flop takes the clock net of the nearest flop whose clock is not
+# gated.  Spares on the AXI gate's net left no branch of that tree with a
+# free fanout place for the forwarded clock's driver (FLW-0040), and a
+# spare on a FIFO entry's gate would only load it.
 rename ::repair_clock_inverters ::repair_clock_inverters_stock
 proc ::repair_clock_inverters {args} {
   set flops  {}
@@ -219,6 +222,10 @@ proc ::repair_clock_inverters {args} {
     }
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     if {[string match spare_* [$inst getName]]} {
