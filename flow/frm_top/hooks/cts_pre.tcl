@@ -134,11 +134,12 @@ proc ::report_clock_skew {args} {
 # input needed that much hold delay, which could not all be placed near the
 # north pins.  Once the tree stands, the port is driven by a buffer beside
 # the AXI tree's last branch towards the north, at the registers' depth, and
-# the gate drives its tree alone.
+# the gate drives its tree alone.  The search starts at the gate's output,
+# since the tree's net repair can put a repeater on the port's wire (r10).
 proc forward_axi_clock {} {
   set block    $::block
   set port     [$block findBTerm s_axi_aclk]
-  set gate_net [$port getNet]
+  set gate_net [[$::forwarded_gate findITerm GCLK] getNet]
   set frontier [list $gate_net]
   set branch   ""
   set best     1e12
@@ -172,8 +173,24 @@ proc forward_axi_clock {} {
   }
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] s_axi_aclk_driver]
   set out    [odb::dbNet_create $block s_axi_aclk_forward]
+  set old    [$port getNet]
   $port disconnect
   $port connect $out
+
+  # Repeaters that the tree's net repair put on the port's wire go with it
+  set repeaters 0
+  while {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+    set repeater [[$old getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$repeater getMaster] getName]]} {
+      break
+    }
+    set input [[$repeater findITerm A] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $old
+    set old $input
+    incr repeaters
+  }
+  puts "s_axi_aclk: repeaters removed from the gate's port wire: $repeaters"
   [$driver findITerm A] connect $branch
   [$driver findITerm X] connect $out
   $driver setLocation {*}[[[$branch getFirstOutput] getInst] getLocation]
