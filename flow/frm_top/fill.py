@@ -15,14 +15,8 @@ def um(value):
     return int(round(value / dbu))
 
 
-drawn_area = {}
-
-
-def drawn(layer, datatype=0):
-    region = pya.Region(top.begin_shapes_rec(layout.layer(layer, datatype))).merged()
-    if datatype == 0:
-        drawn_area[layer] = region.area()
-    return region
+def shapes(layer, datatype):
+    return pya.Region(top.begin_shapes_rec(layout.layer(layer, datatype)))
 
 
 def box(x1, y1, x2, y2):
@@ -31,6 +25,108 @@ def box(x1, y1, x2, y2):
 
 die = pya.Region(top.bbox())
 inside = die.sized(-um(2.0))
+
+# ============================================================================
+# Density windows
+# ============================================================================
+
+# The kit's density deck steps 800 um windows by 400 um from the lower left
+# corner of the layout and adds a last row and column that end on its top and
+# right edges.
+chip = top.bbox()
+
+
+def window_starts(low, high):
+    starts = [low + step * um(400) for step in range(max(1 + (high - low - um(800)) // um(400), 1))]
+    if high > starts[-1] + um(800):
+        starts.append(high - um(800))
+    return starts
+
+
+windows = [pya.Box(x, y, x + um(800), y + um(800)) for x in window_starts(chip.left, chip.right)
+           for y in window_starts(chip.bottom, chip.top)]
+
+
+class Sums(pya.TileOutputReceiver):
+    def __init__(self):
+        self.values = [0.0] * (len(windows) + 1)
+
+    def put(self, ix, iy, tile, values, dbu, clip):
+        for number, value in enumerate(values):
+            self.values[number] += value
+
+
+# Tiles on three threads give the drawn area of a layer, whole and in every
+# window, and the room left for fill at the given distance from its shapes
+# and pins.  The processor reads its inputs only when it runs, so every
+# region handed to it must stay referenced until then.
+def survey(layer, distance, keep):
+    sums = Sums()
+    free = pya.Region()
+    tiles = pya.TilingProcessor()
+    tiles.dbu = dbu
+    tiles.threads = 3
+    tiles.tile_size(200.0, 200.0)
+    tiles.tile_border(distance + 1.0, distance + 1.0)
+    tiles.input("drawn", top.begin_shapes_rec(layout.layer(layer, 0)))
+    tiles.input("pins", top.begin_shapes_rec(layout.layer(layer, 2)))
+    room = inside - keep
+    tiles.input("room", room)
+    for number, window in enumerate(windows):
+        tiles.var("w%d" % number, window)
+    tiles.output("sums", sums)
+    tiles.output("free", free)
+    areas = ", ".join(["metal.area"] + ["metal.area(w%d)" % number for number in range(len(windows))])
+    tiles.queue("var metal = drawn & _tile; _output(sums, [%s]); "
+                "_output(free, (room & _tile) - (drawn + pins).sized(%d))" % (areas, um(distance)))
+    tiles.execute("Survey of %d/0" % layer)
+    free.merge()
+    return sums.values[0], sums.values[1:], free
+
+
+# Keep the fill shapes of the given tenths of a diagonal raster, so that what
+# is left stays evenly spread, inside the area or everywhere
+def thin(added, tenths, area=None):
+    kept = pya.Region()
+    kept.merged_semantics = False
+    step = um(5.6)
+    for polygon in added.each():
+        center = polygon.bbox().center()
+        if (area is not None and not area.contains(center)) or \
+                (center.x // step + 3 * (center.y // step)) % 10 < tenths:
+            kept.insert(polygon)
+    return kept
+
+
+# Fill never takes a layer past its cap, globally or in a window, and is
+# thinned a tenth at a time until it fits.  A layer whose drawn density
+# already reaches the global cap gets no fill at all.
+def limit(name, drawn, drawn_windows, added, global_cap, window_cap):
+    if drawn >= global_cap * die.area():
+        print("Fill %-10s skipped, drawn density %.1f%% already at the %.0f%% cap" %
+              (name, 100.0 * drawn / die.area(), 100.0 * global_cap))
+        return pya.Region()
+    tenths = 10
+    while tenths > 0 and drawn + added.area() > global_cap * die.area():
+        tenths -= 1
+        added = thin(added, tenths)
+    if window_cap is None:
+        return added
+    for window, window_drawn in zip(windows, drawn_windows):
+        window_tenths = tenths
+        while window_tenths > 0 and window_drawn + added.area(window) > window_cap * window.area():
+            window_tenths -= 1
+            added = thin(added, window_tenths, window)
+    return added
+
+
+def report(name, layer, drawn, drawn_windows, added):
+    window_density = [(window_drawn + added.area(window)) / window.area()
+                      for window, window_drawn in zip(windows, drawn_windows)]
+    print("Fill %-10s %d/22 %9d shapes, density %5.1f%% with fill, windows %5.1f%% to %5.1f%%" %
+          (name, layer, added.count(), 100.0 * (drawn + added.area()) / die.area(),
+           100.0 * min(window_density), 100.0 * max(window_density)))
+
 
 # ============================================================================
 # Keep-outs
@@ -55,53 +151,100 @@ for instance in top.each_inst():
     cells.insert(instance.bbox())
 cells.merge()
 
+transistors = shapes(26, 0)
+no_metal_fill = shapes(160, 0)
 
-def fill(name, region, passes):
-    # Each pass puts fill cells on a raster of footprints in what the passes
-    # before it left, and the cells are then flattened into the top cell,
-    # which also removes the pattern cells
+
+# Each pass puts fill cells on a raster of footprints in what the passes
+# before it left, and returns the flattened shapes and what is still free
+def place(name, region, passes):
     holder = layout.create_cell(name + "_HOLDER")
-    for number, (footprint, shapes) in enumerate(passes):
+    for number, (footprint, cell_shapes) in enumerate(passes):
         pattern = layout.create_cell("%s_FILL%d" % (name, number))
-        for layer, datatype, x1, y1, x2, y2 in shapes:
+        for layer, datatype, x1, y1, x2, y2 in cell_shapes:
             pattern.shapes(layout.layer(layer, datatype)).insert(box(x1, y1, x2, y2))
         remaining = pya.Region()
         holder.fill_region(region, pattern.cell_index(), box(0, 0, *footprint), None,
                            remaining, pya.Vector(), None)
         region = remaining
     holder.flatten(-1, True)
-    for layer, datatype in sorted({(shape[0], shape[1]) for _, shapes in passes for shape in shapes}):
-        index = layout.layer(layer, datatype)
-        top.shapes(index).insert(holder.shapes(index))
-        added = pya.Region(top.shapes(index))
-        added.merged_semantics = False
-        total = drawn_area[layer] + added.area()
-        print("Fill %-10s %d/%-3d %9d shapes, density %5.1f%% with fill" %
-              (name, layer, datatype, top.shapes(index).size(), 100.0 * total / die.area()))
+    placed = {}
+    for layer, datatype in sorted({(shape[0], shape[1]) for _, cell_shapes in passes for shape in cell_shapes}):
+        placed[layer] = pya.Region(holder.shapes(layout.layer(layer, datatype)))
+        placed[layer].merged_semantics = False
     holder.delete()
+    return placed, region
+
+
+def insert(layer, added):
+    top.shapes(layout.layer(layer, 22)).insert(added)
 
 
 # ============================================================================
 # Metal1 to Metal5
 # ============================================================================
 
-# Squares of 4 um, 1.2 um apart, in open space, then squares of 2 um, the
-# least filler width, 0.6 um apart, in the gaps between routes
-for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
-    keep = drawn(layer).sized(um(0.42)) + drawn(layer, 23)
+# Squares of 4 um, 1.2 um apart, go in open space first.  The gaps left
+# between routes then get pieces of their own.  Streets 0.6 um wide on a
+# 5.6 um grid cut the gaps across the routing direction first and along it
+# only where a piece is still wider than 5 um, so that a narrow gap is not
+# split lengthwise, and every part of a piece narrower than 1 um is dropped.
+# The fill of each layer stops at 55% of the die and 70% of any window, below
+# the kit's limits of 60% and 75%.
+pitch = um(5.6)
+across_x = pya.Region()
+across_y = pya.Region()
+for x in range(chip.left - chip.left % pitch, chip.right, pitch):
+    across_x.insert(pya.Box(x, chip.bottom, x + um(0.6), chip.top))
+for y in range(chip.bottom - chip.bottom % pitch, chip.top, pitch):
+    across_y.insert(pya.Box(chip.left, y, chip.right, y + um(0.6)))
+
+
+def opened(region):
+    return region.sized(-um(0.5)).sized(um(0.5))
+
+
+for name, layer, vertical in (("Metal1", 8, False), ("Metal2", 10, True), ("Metal3", 30, False),
+                              ("Metal4", 50, True), ("Metal5", 67, False)):
+    keep = shapes(layer, 23) + shapes(layer, 24) + transistors.sized(um(1.0)) + no_metal_fill
     if layer != 67:
         keep += srams
-    fill(name, inside - keep, [((5.2, 5.2), [(layer, 22, 0.6, 0.6, 4.6, 4.6)]),
-                               ((2.6, 2.6), [(layer, 22, 0.3, 0.3, 2.3, 2.3)])])
+    drawn, drawn_windows, free = survey(layer, 0.42, keep)
+    placed, gaps = place(name, free, [((5.2, 5.2), [(layer, 22, 0.6, 0.6, 4.6, 4.6)])])
+
+    first, second = (across_y, across_x) if vertical else (across_x, across_y)
+    pieces = opened(gaps - first)
+    if vertical:
+        wide = pieces.with_bbox_width(um(5.0) + 1, None, False)
+    else:
+        wide = pieces.with_bbox_height(um(5.0) + 1, None, False)
+    pieces = (pieces - wide) + opened(wide - second)
+
+    # Pieces that the cuts left too narrow or too close to each other go
+    pieces.merge()
+    faults = pieces.width_check(um(1.0)).polygons(1) + pieces.space_check(um(0.6)).polygons(1)
+    pieces -= pieces.interacting(faults)
+
+    added = placed[layer] + pieces
+    added.merged_semantics = False
+    added = limit(name, drawn, drawn_windows, added, 0.55, 0.70)
+    insert(layer, added)
+    report(name, layer, drawn, drawn_windows, added)
 
 # ============================================================================
 # TopMetal1 and TopMetal2
 # ============================================================================
 
-# Blocks of 5 um x 10 um, 3 um apart and 3 um from drawn metal
+# Blocks of 5 um x 10 um, 3 um apart and 3 um from drawn metal.  A power grid
+# can draw these layers close to their 70% limit, so the fill is capped at
+# 65% of the die.
 for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
-    keep = drawn(layer).sized(um(3.0)) + drawn(layer, 23)
-    fill(name, inside - keep, [((8.0, 13.0), [(layer, 22, 1.5, 1.5, 6.5, 11.5)])])
+    keep = shapes(layer, 23) + shapes(layer, 24) + transistors.sized(um(4.9)) + no_metal_fill
+    drawn, drawn_windows, free = survey(layer, 3.0, keep)
+    placed, _ = place(name, free, [((8.0, 13.0), [(layer, 22, 1.5, 1.5, 6.5, 11.5)])])
+    added = limit(name, drawn, drawn_windows, placed[layer], 0.65, None)
+    insert(layer, added)
+    report(name, layer, drawn, drawn_windows, added)
 
 # ============================================================================
 # Activ and GatPoly
@@ -109,9 +252,10 @@ for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
 
 # One Activ square and one GatPoly bar a footprint, 1.1 um apart, outside
 # every cell
-drawn(1)
-drawn(5)
-keep = cells.sized(um(1.2)) + drawn(1, 23) + drawn(5, 23)
-fill("Device", inside - keep, [((5.0, 7.0), [(1, 22, 0.8, 0.8, 4.2, 4.2), (5, 22, 0.4, 5.3, 4.6, 6.7)])])
+keep = cells.sized(um(1.2)) + shapes(1, 23) + shapes(5, 23)
+placed, _ = place("Device", inside - keep, [((5.0, 7.0), [(1, 22, 0.8, 0.8, 4.2, 4.2), (5, 22, 0.4, 5.3, 4.6, 6.7)])])
+for name, layer in (("Activ", 1), ("GatPoly", 5)):
+    insert(layer, placed[layer])
+    print("Fill %-10s %d/22 %9d shapes" % (name, layer, placed[layer].count()))
 
 layout.write(output)
