@@ -100,6 +100,64 @@ proc ::detailed_placement {args} {
   uplevel 1 [list detailed_placement {*}$args]
 }
 
+# The design repair after global routing put wire buffers (u_ilv/wire7592,
+# wire7640, r10) where its own legalization, which reaches 500 sites and 100
+# rows, found no free site (DPL-0036), and the stage stopped.  When the
+# repair stops so, each cell that it added off the rows is moved to the
+# nearest point of the nearest row, the cells are legalized with the
+# stage's own reach, and the repair runs again, at most eight times.
+rename ::repair_design ::repair_design_stock
+proc ::repair_design {args} {
+  set before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {uplevel 1 [list repair_design_stock {*}$args]} message]} {
+      return
+    }
+    if {$attempt == 8 || ![string match *DPL-0036* $message]} {
+      error $message
+    }
+    puts "Design repair stopped in legalization, attempt $attempt"
+    move_to_rows [lmap inst [$::block getInsts] {expr {[dict exists $before [$inst getName]] ? [continue] : $inst}}]
+    detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
+  }
+}
+
+proc move_to_rows {insts} {
+  set rows [lmap row [$::block getRows] {$row getBBox}]
+  set moved 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set on_row 0
+    foreach row $rows {
+      if {$y == [$row yMin] && $x >= [$row xMin] && $x < [$row xMax]} {
+        set on_row 1
+        break
+      }
+    }
+    if {$on_row} {
+      continue
+    }
+    set best {}
+    set distance inf
+    foreach row $rows {
+      set row_x [expr {max([$row xMin], min($x, [$row xMax] - [[$inst getMaster] getWidth]))}]
+      set d     [expr {abs($row_x - $x) + abs([$row yMin] - $y)}]
+      if {$d < $distance} {
+        set distance $d
+        set best     [list $row_x [$row yMin]]
+      }
+    }
+    puts [format "Off the rows: %s at (%.1f, %.1f) um, moved %.1f um" [$inst getName] \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$distance / 1000.0}]]
+    $inst setLocation {*}$best
+    incr moved
+  }
+  puts "Cells moved onto rows: $moved"
+}
+
 # Hold is repaired at the tree and on the routed database, not here.  Its
 # repair on global-route parasitics put delay cells beside the partitions'
 # and the north pins, where the legalizer found no row within its reach,
