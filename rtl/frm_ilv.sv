@@ -149,8 +149,7 @@ module frm_ilv
   // written at consecutive addresses, so each bank takes at most one word.
   logic [ENTRY_W-1:0]  entry [BANKS][ROWS];
   logic [5:0]          write_ptr;
-  logic [DEPTH-1:0]    read_select;
-  logic [ENTRY_W-1:0]  head;
+  logic [5:0]          read_ptr;
   logic [6:0]          level;
   logic [6:0]          stored;
 
@@ -257,37 +256,19 @@ module frm_ilv
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
+      read_ptr  <= '0;
       level     <= '0;
       stored    <= '0;
     end else if (!ready) begin
       write_ptr <= '0;
+      read_ptr  <= '0;
       level     <= '0;
       stored    <= '0;
     end else begin
       write_ptr <= write_ptr + 6'(accepted_count);
+      read_ptr  <= read_ptr + 6'(send);
       level     <= level + 7'(accepted_count) - 7'(send);
       stored    <= stored + 7'(write_count) - 7'(send);
-    end
-  end
-
-  // The read pointer is one-hot. Each entry then has its own select
-  // register, and the read multiplexer is an AND-OR tree without the
-  // decoder's fanout, since the entries lie spread along the spine.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_select <= DEPTH'(1);
-    end else if (!ready) begin
-      read_select <= DEPTH'(1);
-    end else if (send) begin
-      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-    end
-  end
-
-  // Entry i is in bank i mod 4, row i / 4
-  always_comb begin
-    head = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      head = head | ({ENTRY_W{read_select[i]}} & entry[i % BANKS][i / BANKS]);
     end
   end
 
@@ -352,7 +333,7 @@ module frm_ilv
       add_ready <= ready;
       add_valid <= send;
       if (send) begin
-        {add_sof, add_chan, add_data} <= head;
+        {add_sof, add_chan, add_data} <= entry[read_ptr[1:0]][read_ptr[5:2]];
       end else begin
         {add_sof, add_chan, add_data} <= '0;
       end
