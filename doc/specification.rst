@@ -683,9 +683,7 @@ valid bytes in its high bytes, and its unused low bytes are 0x00. A DS3
 frame is therefore 196 words and an E3 frame 194 words.
 
 Completed words wait in one word FIFO of 64 words for all 36 channels,
-in order of completion, so the words of one channel stay in order. The
-FIFO's read pointer is one-hot, so each entry has a select register of
-its own and the read multiplexer needs no decoder. If
+in order of completion, so the words of one channel stay in order. If
 the FIFO is full, a completed word is dropped and the sticky status bit
 ILV_DROP is set. A frame that is cut short (by a channel disable or an
 early frame pulse) loses its unfinished last word, because the next
@@ -1324,7 +1322,10 @@ The RTL is frozen at commit e25ef43, the last change to ``rtl/`` (62 scan
 ports at the top). Since then the partition has been routed and signed
 off on that RTL without a change, and coverage runs in CI. A later change
 to ``rtl/`` needs a reason from a report, a review or a failing test, and
-is recorded in ``runs/``. The partition's outline (1392.96 um by
+is recorded in ``runs/``. One such change, a one-hot read pointer for the
+interleaver's FIFO against the add-bus setup miss, was tried and reverted
+in run r10, because it added 14% to the top's wire length and global
+routing sent some select lines round the die. The partition's outline (1392.96 um by
 933.66 um) is held as a goal on ``die_area_um2`` in
 ``signoff/frm_part.toml``. The cell counts are reported against 17,000
 and 13,000 from the trial synthesis on.
