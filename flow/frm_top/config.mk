@@ -171,10 +171,10 @@ export ROUTE_END_ITERATION  = 64
 # router's first passes over the whole die
 export ROUTE_ANTENNA_ROUNDS = 1
 export ECO_SETUP_MARGIN_NS  = 0.3
-# Flat timing of the whole chip read hold 0.11 ns below the last round's
-# own fast report on chain links between the interleaver's gated branches
-# (-0.069 against +0.041 ns, r09), so the routed rounds keep 0.12 ns
-export ECO_HOLD_MARGIN_NS   = 0.12
+# A margin of 0.12 ns (r10) put 218 and 338 hold buffers in the two rounds
+# and cut the decap share to 53.3%, and flat timing's worst hold pin stayed
+# at -0.065 ns
+export ECO_HOLD_MARGIN_NS   = 0.05
 export ECO_SLEW_MARGIN_PCT  = 20
 export ECO_CAP_MARGIN_PCT   = 20
 export ECO_WEAK_SLEW_NS     = 1.5
