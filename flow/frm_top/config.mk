@@ -171,7 +171,7 @@ export ROUTE_END_ITERATION  = 64
 # router's first passes over the whole die
 export ROUTE_ANTENNA_ROUNDS = 1
 export ECO_SETUP_MARGIN_NS  = 0.3
-# A margin of 0.12 ns (r10) put 218 and 338 hold buffers in the two rounds
+# A margin of 0.12 ns (r10) put 218 and 170 hold buffers in the two rounds
 # and cut the decap share to 53.3%, and flat timing's worst hold pin stayed
 # at -0.065 ns
 export ECO_HOLD_MARGIN_NS   = 0.05

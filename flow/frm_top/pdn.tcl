@@ -342,10 +342,21 @@ set strip_to   [expr {$vss_east - 2 * $dbu}]
 set strip_vias 0
 foreach side {north south} {
   lassign $ring(VDD,$side) low high
+
+  # The grid's own arrays where core straps meet the ring (the channel's
+  # VDD strap, whose cuts the first strip arrays crowded: TV2.b, r10)
+  set taken $vdd_runs
+  foreach other [[$block findNet VDD] getSWires] {
+    foreach box [$other getWires] {
+      if {[$box isVia] && [$box yMax] > $low && [$box yMin] < $high} {
+        lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
   odb::dbSBox_create $swire $tm1 $strip_from $low $strip_to $high STRIPE
   for {set x [expr {$strip_from + 20 * $dbu}]} {$x <= $strip_to - 20 * $dbu} {incr x [expr {40 * $dbu}]} {
     set near 0
-    foreach run $vdd_runs {
+    foreach run $taken {
       if {abs($run - $x) < 20 * $dbu} {
         set near 1
       }
