@@ -277,17 +277,17 @@ The partition is signed off on its own. The top is routed, filled and
 streamed with its four partition instances, and the hand-off folder of
 section 1 is complete, but the top is not signed off. The following
 limits stand
-(run r09; signoff/pending gives each with its figure):
+(run r10; signoff/pending gives each with its figure):
 
-- Setup misses by 1.02 ns at the slow corner on seven add-bus output
-  registers of the interleaver, in ``func`` and ``mbist``. Hold is met
-  at both corners.
-- Static IR drop at the top is about 2% on each rail against its 1%
-  share, worst at the spine's centre.
-- The layout holds one VDD to VSS short on TopMetal2 in a north bridge
-  band, one net over the antenna ratio and Metal2 spacing markers where
-  the partitions sit in the merged GDS.
-- The clock slew at four clock pins exceeds the limit at the typical
-  corner.
+- Setup misses by 1.91 ns at the slow corner in ``func`` and ``mbist``
+  on 292 endpoints of the interleaver, among them the add-bus output
+  registers and the packing state of partition 2. Hold is met at both
+  corners.
+- Slew and capacitance exceed the kit's limits at 8 pins, among them
+  the port buffers of ``add_data[6]`` and ``add_data[31]``.
+- The layout holds one net over the antenna ratio and 96 TopVia2
+  spacing markers on VDD's ring sides.
+- Static IR drop at the top is within its 1% share (0.94% on VDD,
+  0.91% on VSS).
 - No capture mode is constrained and no test patterns are delivered.
   Only the shift is timed and simulated.

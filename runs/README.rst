@@ -5,7 +5,7 @@ Dapaong-FRM runs
 Each run below decided something, and its record gives the tool lines, the
 diagnosis and what followed. Timing is at the slow corner
 (slow_1p08V_125C) in ``func`` unless a record says otherwise. The top's
-rows of r09 come from sessions of one corner (hold: the worse of the
+rows of r09 and r10 come from sessions of one corner (hold: the worse of the
 corners measured), because the flow's sessions of two corners misreport
 ``axi_clk``. Figures rest on the kit's SRAM Liberty, which is
 characterized at three corners.
@@ -40,6 +40,11 @@ r09      frm_top   global route       +0.380    0.000      -0.230  0         \- 
 r09      frm_top   detailed route     -1.400    -29.930    -0.110  0         0     \-
 r09      frm_top   repair (eco)       -1.380    -3.290     -0.120  0         0     \-
 r09      frm_top   final (eco2)       -1.020    -2.480     +0.040  0         0     749,180
+r10      frm_top   clock tree         -0.300    -0.480     -0.080  \-        \-    \-
+r10      frm_top   global route       +0.260    0.000      -0.290  0         \-    \-
+r10      frm_top   detailed route     -1.360    -30.750    -0.200  0         0     \-
+r10      frm_top   repair (eco)       -1.870    -297.280   -0.110  0         0     \-
+r10      frm_top   final (eco2)       -1.910    -282.390   +0.060  0         0     772,036
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records
@@ -65,3 +70,7 @@ r09      frm_top   final (eco2)       -1.020    -2.480     +0.040  0         0  
 - ``r09_top_routed.rst``: ``make signoff`` in a fresh clone, the
   partition rebuilt to the same figures, the top routed, repaired,
   filled and streamed, with its whole sign-off run and the own checks.
+- ``r10_top_grid_signoff.rst``: the top's grid redesigned for static
+  drop, the one-hot read pointer tried and reverted, the faults of the
+  top's flow scripts fixed, and ``make signoff`` run in one clone with
+  every sign-off run and own check.

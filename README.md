@@ -12,27 +12,29 @@ with stuff control from the buffer fill. The top holds the AXI4-Lite
 register file, the error counters, the credit-based add-bus interleaver,
 the 72-bit through bus and the memory BIST controller.
 
-![frm_top final layout, run r09](runs/images/r09_top_final.png)
+![frm_top final layout, run r10](runs/images/r10_top_final.png)
 
 The design is **not signed off**. The partition is signed off on its own:
 its whole `signoff run` gives SIGNOFF PASS (run r06, commit d968c38), and
-`make signoff` in a fresh clone rebuilt it from its RTL to the same
-figures and the same verdict (run r09). The top is routed, repaired on
-the routed database, filled and streamed as the merged GDS with its four
-partition instances (run r09), but its whole sign-off run has not
-passed: setup misses by 1.021 ns on seven add-bus endpoints, static IR
-drop is about 2% on each rail against the top's 1% share, and the layout
-has one VDD to VSS short, one antenna net, metal density under the kit's
-minimum and four clock pins over the slew limit. That run passed 14
-checks, and 9 more failed only on rows of signoff/pending that had
-nothing under them, which are now removed. The hand-off views of both
-levels are written by `make views-top`. `make signoff` has not completed
-end to end: in the
-clone its top build stopped six times on faults of the top's flow
-scripts, each fixed in a commit and continued, and the top's last
-sign-off run and own checks were run by hand. The RTL is frozen at
-commit e25ef43. Figures below name the run that made them. Run r09 ran
-the RTL of commit e25ef43 with the scripts of commit 9c72de2.
+`make signoff` rebuilt it from its RTL in fresh clones to the same
+figures and verdict (runs r09 and r10). In run r10 `make signoff` ran to
+its end at both levels in one clone. Its first invocation built the
+partition from an empty build folder; after the faults that stopped the
+top's flow were fixed, a second invocation in the same clone found the
+partition up to date, rebuilt the top from synthesis to its merged,
+filled GDS and hand-off views, and ran both whole sign-off runs and every
+own check, each with its report. The top's new power grid, the fixed
+band pin, the spare flops' clocks and the new fill closed r09's static
+drop (now 0.940% on VDD and 0.905% on VSS against 1.0%), short, clock
+slew and metal density items. The top's sign-off run still fails on
+setup (-1.913 ns on 292 endpoints), slew and capacitance at 8 pins, one
+antenna net and 96 TopVia2 spacing markers at the ring, and the own
+checks fail on flat timing and the top's decap share. The RTL is that of
+commit e25ef43; a one-hot read pointer for the add-bus FIFO was tried
+after the freeze and reverted (r10). Figures below name the run that
+made them. Run r10 ran the scripts of commit 2c5f546; the commits after
+it change the routed rounds' hold margin back to 0.05 ns and the ring
+strip's via arrays, and have not run through sign-off.
 
 ## Targets
 
@@ -42,8 +44,8 @@ measured results.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at slow, 1.08 V, 125 C, partition | 7.5188 ns, no negative slack | setup +0.142 ns, hold +0.083 ns (fast), every mode | r06 sign-off |
-| Core clock at slow, top | 7.5188 ns, no negative slack | setup -1.021 ns in func and mbist (7 add-bus endpoints of the interleaver), shift met; hold met at slow and fast | r09 sign-off |
-| Flat timing of the whole chip | no negative slack | setup -1.021 ns (the same 7 endpoints), hold -0.069 ns at fast (5 scan-data pins) | r09 |
+| Core clock at slow, top | 7.5188 ns, no negative slack | setup -1.913 ns in func and mbist on 292 endpoints, 243 of them packing-state registers of partition 2 and the worst an add-bus register; shift met; hold met at slow and fast | r10 sign-off |
+| Flat timing of the whole chip | no negative slack | setup -1.913 ns (the same endpoints), hold -0.065 ns at fast (3 scan-data pins) | r10 |
 | Partition cells (no buffers, ties) | 17,000 planned, 34,000 ceiling | 17,870 (synthesized 19,613 with buffers) | r04, r06 |
 | Top own cells (no buffers, ties) | 13,000 planned, 26,000 ceiling | 20,758 | r04 |
 | Partition utilization, aspect | 52%, 1.5:1 | 52.25% placed, 58.61% final; 1.500 | r04, r06 |
@@ -55,12 +57,13 @@ measured results.
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 86.7%, 95% | r06 sign-off |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 93.3%, 75% | bench, commit 0a54e8e |
 | Coverage, lines and branches | 90% each | partition 99.15%, 98.74%; top 98.63%, 97.42% | bench, commit 0a54e8e |
-| Static IR drop at full load | 0.6% partition, 1.0% top | partition 0.287% (VDD), 0.082% (VSS); top 1.997% (VDD), 2.081% (VSS) | r06, r09 sign-off |
-| Spare cells | 1.5% of cell area, every flop within 150 um | partition 2.06%, 123.6 um; top 1.60%, 127.8 um | r08, r09 |
-| Decap | 60% of the row space left after routing | partition 75.2%; top 67.9% | r08, r09 |
-| DRC, LVS, antennas | clean | partition clean; top: metal density under the minimum (M2.j, M3.j, M2Fil.h to M5Fil.h), LVS one short (VDD with VSS, TopMetal2 in a north bridge band), one antenna net (ratio 279.58 against 200) | r06, r09 sign-off |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | none under 5 um over 50 um in the top's final GDS (4 lines wider than 5 um) | r09 |
-| Power, full load | | partition 49.27 mW; whole chip 241.23 mW | r06, r09 sign-off |
+| Static IR drop at full load | 0.6% partition, 1.0% top | partition 0.287% (VDD), 0.082% (VSS); top 0.940% (VDD), 0.905% (VSS) | r06, r10 sign-off |
+| Spare cells | 1.5% of cell area, every flop within 150 um | partition 2.06%, 123.6 um; top 1.55%, 127.8 um | r08, r10 |
+| Decap | 60% of the row space left after routing | partition 75.2%; top 53.3% | r08, r10 |
+| DRC, LVS, antennas | clean | partition clean; top: LVS clean, metal density met, 96 TV2.b markers at the ring, one antenna net (ratio 241.21 against 200) | r06, r10 sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | none under 5 um over 50 um in the top's final GDS (305 lines wider than 5 um) | r10 |
+| Slew, capacitance, fanout | the kit's limits | top: 8 pins over slew or capacitance (two add_data port buffers 1 mm from their pins, 881.3 fF against 600) | r10 sign-off |
+| Power, full load | | partition 49.27 mW; whole chip 241.80 mW | r06, r10 sign-off |
 
 ## Status
 
@@ -70,14 +73,15 @@ measured results.
 | RTL of both levels | frozen at commit e25ef43 |
 | Testbench, 12 runs | all pass on the RTL and on the partition's netlists, about 30 s of simulation |
 | Mutants and coverage | in CI, both levels above their bars |
-| Four-state reset check, scan shift | pass on the RTL and the netlists; shift through all 62 chains of the final top (r09) |
-| Partition | routed, filled, streamed, views written; SIGNOFF PASS (r06, and again from a fresh clone in r09) |
-| Top | routed, repaired in two rounds, filled, merged GDS streamed, hand-off views written (r09); sign-off open: setup, IR drop, one short, one antenna net, clock slew at four clock pins, metal density |
-| Flat timing, TM2.bR, spares, decap checks | written, each seen to fail on a bad input; TM2.bR, spares and decap pass at both levels, whole-chip flat timing fails on the top's setup and 5 hold pins (r09) |
-| `make signoff` | run in a fresh clone: partition built and signed off; the top's build stopped six times on flow faults, each fixed, and the top's last sign-off run was made by hand (r09); not run end to end in one pass |
+| Four-state reset check, scan shift | pass on the RTL and the netlists; shift through all 62 chains of the final top (r10) |
+| Partition | routed, filled, streamed, views written; SIGNOFF PASS (r06, and again from fresh clones in r09 and r10) |
+| Top | routed, repaired in two rounds, filled, merged GDS streamed, hand-off views written (r10); sign-off open: setup, slew and capacitance at 8 pins, one antenna net, 96 TV2.b markers at the ring |
+| Flat timing, TM2.bR, spares, decap checks | written, each seen to fail on a bad input; TM2.bR and spares pass at both levels, decap passes at the partition and fails at the top (53.3%), whole-chip flat timing fails on the top's setup and 3 hold pins (r10) |
+| `make signoff` | run in one clone at both levels (r10): the partition from an empty build folder, then, after the top's flow faults were fixed, again in the same clone, which rebuilt the top from synthesis and ran both sign-off runs and every own check; the table of steps is in runs/r10_top_grid_signoff.rst |
 
 Open items with their figures are in signoff/pending. The SDCs set no
-clock-path slew limit, so the clock-slew check has nothing to judge.
+clock-path slew limit, so the project's own clock-slew check has nothing
+to judge; sign-off's clock check passes at the top (r10).
 
 ## Use
 
