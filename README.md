@@ -81,7 +81,8 @@ measured results.
 
 Open items with their figures are in signoff/pending. The SDCs set no
 clock-path slew limit, so the project's own clock-slew check has nothing
-to judge; sign-off's clock check passes at the top (r10).
+to judge. Sign-off's own clock checks pass on every item at the top in
+r10, where the check failed only on its stale pending row.
 
 ## Use
 
