@@ -61,8 +61,3 @@ reason = "scan flops replace the plain ones after synthesis, and after global pl
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "no clock gate or reset synchronizer sits in the partition, so test_mode reaches nothing; the port keeps the test interface that the top and every partition share"
-
-# The outline of the frozen floorplan (1392.96 um by 933.66 um)
-[[goal]]
-figure = "die_area_um2"
-max    = 1300600
