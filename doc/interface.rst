@@ -230,7 +230,7 @@ Every add-bus signal changes after a rising edge of ``core_clk`` and is
 sampled on the next one. In a cycle with ``add_valid`` high,
 ``add_chan``, ``add_data`` and ``add_sof`` describe one word, and they
 are 0 in other cycles. There is no backpressure within a cycle, and flow
-is controlled by credits alone. A word leaves at the earliest five
+is controlled by credits alone. A word leaves at the earliest six
 cycles after its last byte leaves the partition.
 
 Each channel's frame is sent as consecutive words of that channel, which
@@ -265,17 +265,20 @@ high adds one credit only if ``add_accept`` is high and ``add_ready`` is
 driven high in that same cycle. While either is low, the count is held
 at zero and no word is sent. A word is sent only against a credit, and
 each word spends one. A credit given in cycle n can carry a word in
-cycle n + 2 at the earliest.
+cycle n + 3 at the earliest.
 
 ``add_ready`` follows CORE_READY one cycle later, and falls at once
 with the core reset. It is therefore low from the core reset until the
 initialization that follows it is done, and again during the counter
 clear and initialization after memory BIST. ``add_accept`` is driven by
 the multiplexer and must be low while the multiplexer is in reset.
-Because the inputs are registered, ``add_valid`` can still be high in
-the first cycle with ``add_accept`` low and in the cycle after. The
+Because the inputs are registered and a word is read from the FIFO one
+cycle before it leaves, ``add_valid`` can still be high in the first
+cycle with ``add_accept`` low and in the two cycles after. The
 multiplexer is then in reset and ignores them, and those words are
-lost with the rest of its buffer.
+lost with the rest of its buffer. A word read from the FIFO in the last
+cycle before CORE_READY falls is dropped with the FIFO's other words,
+so ``add_valid`` is never high while ``add_ready`` is low.
 
 The multiplexer must keep the following rules, which the testbench
 models:
@@ -302,16 +305,17 @@ Cycle add_accept   add_credit   Count    add_valid
 0     0            0            0        0
 1     1            1            0        0
 2     1            1            0        0
-3     1            1            0        1
+3     1            1            0        0
+4     1            1            0        1
 16    1            1            0        1
 17    1            0            0        1
-18    1            0            0        1
-19    1            0            0        0
+19    1            0            0        1
+20    1            0            0        0
 ===== ============ ============ ======== ===========
 
-Cycles 4 to 15 repeat cycle 3, and ``add_ready`` is high throughout.
-The 16 credits of cycles 1 to 16 carry
-the 16 words of cycles 3 to 18. The count stays at zero, because each
+Cycles 5 to 15 repeat cycle 4, cycle 18 repeats cycle 17, and
+``add_ready`` is high throughout. The 16 credits of cycles 1 to 16 carry
+the 16 words of cycles 4 to 19. The count stays at zero, because each
 credit is spent as it arrives. Words that find no credit wait in the
 interleaver's FIFO.
 

@@ -691,6 +691,17 @@ frame of the channel opens a new word. While ``add_ready`` is low the
 packing state and the FIFO are emptied. Four partitions at full load
 give 1.70 bytes, or 0.424 words, per cycle.
 
+The FIFO is built as four banks of 16 rows. A word is sent in two
+cycles. In the first, each bank's row at the read pointer is registered
+next to that bank, together with the pointer's bank bits and the send
+decision. In the second, the registered bank entry is selected into the
+add-bus output registers. The select nets of the 16-row bank
+multiplexers then stay within one bank, and the 4-to-1 merge reads only
+registers. The stage adds one cycle to the add bus (a credit given in
+cycle n carries a word in cycle n + 3 at the earliest). It was added
+after run r10, in which the single 64-to-1 read multiplexer missed setup
+by 1.9 ns at the slow corner.
+
 The add bus is credit-based. The interleaver keeps a credit count of up
 to 63 and sends a word only with a credit, spending one. Credits are
 re-initialized by the handshake of ``add_ready`` and ``add_accept`` so
@@ -1325,7 +1336,9 @@ to ``rtl/`` needs a reason from a report, a review or a failing test, and
 is recorded in ``runs/``. One such change, a one-hot read pointer for the
 interleaver's FIFO against the add-bus setup miss, was tried and reverted
 in run r10, because it added 14% to the top's wire length and global
-routing sent some select lines round the die. The partition's outline (1392.96 um by
-933.66 um) is held as a goal on ``die_area_um2`` in
-``signoff/frm_part.toml``. The cell counts are reported against 17,000
+routing sent some select lines round the die. A second change, after
+r10, registers the FIFO's bank rows before the add-bus output registers
+(section 4.1), which adds one cycle of add-bus latency. The partition's outline (1392.96 um by
+933.66 um) and the top's (2926.56 um by 2472.12 um) are held as goals
+on ``die_area_um2`` in the locked limits. The cell counts are reported against 17,000
 and 13,000 from the trial synthesis on.

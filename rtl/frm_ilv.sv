@@ -322,6 +322,30 @@ module frm_ilv
     end
   end
 
+  // Read stage. Each bank's row at the read pointer is registered before the
+  // banks are merged, so that no select net spans the whole FIFO in one cycle.
+  logic [ENTRY_W-1:0] bank_head [BANKS];
+  logic [1:0]         head_bank;
+  logic               head_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_bank  <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        bank_head[b] <= '0;
+      end
+    end else begin
+      head_valid <= send;
+      head_bank  <= read_ptr[1:0];
+      for (int b = 0; b < BANKS; b++) begin
+        bank_head[b] <= entry[b][read_ptr[5:2]];
+      end
+    end
+  end
+
+  // A word read in the last cycle before ready falls is dropped with the
+  // rest of the FIFO, because add_ready is already low when it would leave.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       add_ready <= 1'b0;
@@ -331,9 +355,9 @@ module frm_ilv
       add_data  <= '0;
     end else begin
       add_ready <= ready;
-      add_valid <= send;
-      if (send) begin
-        {add_sof, add_chan, add_data} <= entry[read_ptr[1:0]][read_ptr[5:2]];
+      add_valid <= head_valid & ready;
+      if (head_valid && ready) begin
+        {add_sof, add_chan, add_data} <= bank_head[head_bank];
       end else begin
         {add_sof, add_chan, add_data} <= '0;
       end
