@@ -76,6 +76,10 @@ export FLOORPLAN_SPINE_UM       = 520
 export FLOORPLAN_MACRO_HALO_UM  = 10
 export FLOORPLAN_HOLD_BAND_UM   = 20
 export FLOORPLAN_THRU_END_UM    = 160
+# About 200 add-bus scan registers at 63.5 um2 fill 42% of the 480 um by
+# 64 um field at the south channel's mouth
+export FLOORPLAN_ADD_MOUTH_UM   = 480
+export FLOORPLAN_ADD_DEPTH_UM   = 64
 export FLOORPLAN_SIGNAL_LAYERS  = Metal2-Metal5
 
 # ============================================================================
@@ -135,7 +139,10 @@ export CTS_CLUSTER_SIZE        = 8
 export CTS_CLUSTER_DIAMETER_UM = 60
 export CTS_BUF_DISTANCE_UM     = 100
 export CTS_SETUP_MARGIN_NS     = 0.05
-export CTS_HOLD_MARGIN_NS      = 0.05
+# Hold is repaired with room to spare while the rows are still open, so
+# that the routed rounds, which must clear decap for each delay cell, find
+# few misses (388 delay cells there at a 0.12 ns margin, r10)
+export CTS_HOLD_MARGIN_NS      = 0.15
 export CTS_MACRO_GAP_UM        = 30
 
 # ============================================================================
@@ -159,7 +166,7 @@ export GRT_SIGNAL_LAYERS      = Metal2-Metal5
 export GRT_LAYER_ADJUSTMENTS  = Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
 export GRT_SETUP_MARGIN_NS    = 0.05
 export GRT_HOLD_MARGIN_NS     = 0.05
-export GRT_ANTENNA_ITERATIONS = 1
+export GRT_ANTENNA_ITERATIONS = 3
 export DECAP_ROW_PCT          = 75
 
 # ============================================================================
@@ -167,9 +174,10 @@ export DECAP_ROW_PCT          = 75
 # ============================================================================
 
 export ROUTE_END_ITERATION  = 64
-# One antenna round after each detailed route: every round reruns the
-# router's first passes over the whole die
-export ROUTE_ANTENNA_ROUNDS = 1
+# Antenna rounds after each detailed route, while any net breaks the ratio.
+# Every round reruns the router's first passes over the whole die, and one
+# round left u_ilv/net3454 at 241.21 (r10).
+export ROUTE_ANTENNA_ROUNDS = 3
 export ECO_SETUP_MARGIN_NS  = 0.3
 # A margin of 0.12 ns (r10) put 218 and 170 hold buffers in the two rounds
 # and cut the decap share to 53.3%, and flat timing's worst hold pin stayed
@@ -183,6 +191,8 @@ export ECO_WEAK_BUFFER      = sg13g2_buf_8
 export ECO2_SCRIPT          = flow/frm_top/hold_eco.tcl
 export FINAL_ECO_STAGE      = eco2
 export FINAL_FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap share of the free rows after the routed rounds, ahead of fill
+export DECAP_FINAL_PCT      = 66
 
 # The views folder takes the merged, filled GDS that mk/top.mk streams
 VIEWS_GDS = $(FRM_ROOT)/build/frm_top/final/frm_top_filled.gds

@@ -163,6 +163,36 @@ foreach {side pattern x1} [list \
 }
 
 # ============================================================================
+# Add-bus registers
+# ============================================================================
+
+# The add-bus output registers, the FIFO's read stage and the add-bus input
+# registers lie at the mouth of the south channel, through which every
+# add_ wire runs to its pin.  Left free, the output registers spread 500 um
+# along the spine (r10), and their port buffers with them.
+set mouth_w $::env(FLOORPLAN_ADD_MOUTH_UM)
+set mouth_h $::env(FLOORPLAN_ADD_DEPTH_UM)
+set centre  [expr {$margin_x + $part_w + $channel / 2.0}]
+set region  [odb::dbRegion_create $block add_mouth]
+odb::dbBox_create $region [expr {round(($centre - $mouth_w / 2.0) * $dbu)}] \
+  [expr {round(($spine_y + $halo) * $dbu)}] \
+  [expr {round(($centre + $mouth_w / 2.0) * $dbu)}] \
+  [expr {round(($spine_y + $halo + $mouth_h) * $dbu)}]
+set patterns {u_ilv/add_* u_ilv/bank_head* u_ilv/head_* u_ilv/credit_pin* u_ilv/accept_pin* u_ilv/ready_pin*}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      $region addInst $inst
+      break
+    }
+  }
+}
+puts "Add-bus registers at the south channel: [llength [$region getRegionInsts]]"
+
+# ============================================================================
 # Pins
 # ============================================================================
 
@@ -170,7 +200,6 @@ foreach {side pattern x1} [list \
 # South: add bus and test at the south channel.  West: through bus in with
 # its clock and reset; east: through bus out, both at the spine.
 set die_w  [expr {$core_w + 2 * $margin_x}]
-set centre [expr {$margin_x + $part_w + $channel / 2.0}]
 set spine_low  [format %.2f [expr {$spine_y + $halo}]]
 set spine_high [format %.2f [expr {$north - $halo}]]
 

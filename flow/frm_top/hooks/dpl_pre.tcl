@@ -19,3 +19,24 @@ foreach port {scan_en test_mode} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   puts [format "Test control %-9s drives %d pins from its port" $port [llength [$net getITerms]]]
 }
+
+# Every south output runs about 950 um down the south channel, where no
+# cell may stand, and 166 wires lie side by side.  Routed, the wire loaded
+# a buf_2 port buffer with 881 fF against its 600 fF limit (add_data[6],
+# r10), which the placement estimate did not foresee.  The port buffers of
+# the south outputs are therefore buf_8 from the start.
+set block  [ord::get_db_block]
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set south  [[$block getDieArea] yMin]
+set sized  0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [[$bterm getBBox] yMin] != $south} {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    [$driver getInst] swapMaster $strong
+    incr sized
+  }
+}
+puts "South output port buffers made buf_8: $sized"
