@@ -163,21 +163,27 @@ foreach {side pattern x1} [list \
 }
 
 # ============================================================================
-# Add-bus registers
+# Add-bus registers and packers
 # ============================================================================
+
+proc region_box {name x1 y1 x2 y2} {
+  set d $::dbu
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region [expr {round($x1 * $d)}] [expr {round($y1 * $d)}] \
+    [expr {round($x2 * $d)}] [expr {round($y2 * $d)}]
+  return $region
+}
 
 # The add-bus output registers, the FIFO's read stage and the add-bus input
 # registers lie at the mouth of the south channel, through which every
 # add_ wire runs to its pin.  Left free, the output registers spread 500 um
 # along the spine (r10), and their port buffers with them.
-set mouth_w $::env(FLOORPLAN_ADD_MOUTH_UM)
-set mouth_h $::env(FLOORPLAN_ADD_DEPTH_UM)
 set centre  [expr {$margin_x + $part_w + $channel / 2.0}]
-set region  [odb::dbRegion_create $block add_mouth]
-odb::dbBox_create $region [expr {round(($centre - $mouth_w / 2.0) * $dbu)}] \
-  [expr {round(($spine_y + $halo) * $dbu)}] \
-  [expr {round(($centre + $mouth_w / 2.0) * $dbu)}] \
-  [expr {round(($spine_y + $halo + $mouth_h) * $dbu)}]
+set mouth_w $::env(FLOORPLAN_ADD_MOUTH_UM)
+set low     [expr {$spine_y + $halo}]
+set high    [expr {$north - $halo}]
+set region  [region_box add_mouth [expr {$centre - $mouth_w / 2.0}] $low \
+  [expr {$centre + $mouth_w / 2.0}] [expr {$low + $::env(FLOORPLAN_ADD_DEPTH_UM)}]]
 set patterns {u_ilv/add_* u_ilv/bank_head* u_ilv/head_* u_ilv/credit_pin* u_ilv/accept_pin* u_ilv/ready_pin*}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} {
@@ -191,6 +197,52 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Add-bus registers at the south channel: [llength [$region getRegionInsts]]"
+
+# Each partition's packing state, its clock gates and the registers that
+# take the partition's egress pins lie in front of those pins, beside the
+# add-bus field.  Left free, partition 2's packer lay 1,000 um from its
+# pins, and its byte-taken net ran 906 um to it (r10).
+set packer_w $::env(FLOORPLAN_PACKER_UM)
+set packer_h $::env(FLOORPLAN_PACKER_DEPTH_UM)
+foreach inst $partitions {
+  set name  [$inst getName]
+  set index [string index $name end]
+  set pins  {}
+  foreach iterm [$inst getITerms] {
+    if {[string match egr_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  set xs [lmap iterm $pins {um [[$iterm getBBox] xMin]}]
+  set pin_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  if {$pin_x < $centre} {
+    set x2 [expr {$centre - $mouth_w / 2.0}]
+    set x1 [expr {$x2 - $packer_w}]
+  } else {
+    set x1 [expr {$centre + $mouth_w / 2.0}]
+    set x2 [expr {$x1 + $packer_w}]
+  }
+  if {[um [[$inst getBBox] yMin]] > $spine_y} {
+    set region [region_box packer_$index $x1 [expr {$high - $packer_h}] $x2 $high]
+  } else {
+    set region [region_box packer_$index $x1 $low $x2 [expr {$low + $packer_h}]]
+  }
+
+  foreach member [$block getInsts] {
+    if {[string match "u_ilv/g_part\\\[$index\\\]*" [string map {\\ {}} [$member getName]]]} {
+      $region addInst $member
+    }
+  }
+  foreach iterm $pins {
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getInst] ne $inst && [[[$load getInst] getMaster] isSequential]} {
+        $region addInst [$load getInst]
+      }
+    }
+  }
+  puts [format "Packer %s: %d cells in front of pins at x = %.1f um" $index \
+    [llength [$region getRegionInsts]] $pin_x]
+}
 
 # ============================================================================
 # Pins
