@@ -235,7 +235,7 @@ foreach inst $partitions {
   }
   foreach iterm $pins {
     foreach load [[$iterm getNet] getITerms] {
-      if {[[$load getInst] ne $inst && [[[$load getInst] getMaster] isSequential]} {
+      if {[$load getInst] ne $inst && [[[$load getInst] getMaster] isSequential]} {
         $region addInst [$load getInst]
       }
     }
