@@ -15,11 +15,12 @@ all: place-part place-top check-floorplan check-floorplan-top
 
 include mk/part.mk
 include mk/top.mk
+include mk/handoff.mk
 include mk/checks.mk
 include mk/verify.mk
 
 clean:
-	rm -rf $(PART) $(TOP) build/signoff
+	rm -rf $(PART) $(TOP) build/signoff build/handoff
 
 # ============================================================================
 # Continuous integration

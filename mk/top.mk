@@ -1,6 +1,6 @@
 # ============================================================================
 # top.mk
-# Top-level stages from synthesis to hand-off views
+# Top-level stages from synthesis to views
 # ============================================================================
 
 # The top reads the partition's final views and GDS from one folder.  By
@@ -69,26 +69,10 @@ gds-top: finish-top
 	@grep '^Fill' $(TOP_FINAL)/fill.log
 
 # ============================================================================
-# Hand-off
+# Views
 # ============================================================================
 
-# Views of the top (one session per corner), then every file that chip
-# integration takes, the partition's among them, in one folder
-TOP_HANDOFF = $(TOP)/handoff
-
+# Views of the top, one session per corner.  The hand-off folder is built
+# from them by make handoff (mk/handoff.mk).
 views-top: gds-top
 	$(TOP_FLOW) views
-	rm -rf $(TOP_HANDOFF)
-	mkdir -p $(TOP_HANDOFF)/frm_part
-	cp $(TOP_FINAL)/frm_top_filled.gds $(TOP_HANDOFF)/frm_top.gds
-	cp $(TOP)/views/frm_top.lef $(TOP)/views/frm_top_slow.lib $(TOP)/views/frm_top_typ.lib \
-	  $(TOP)/views/frm_top_fast.lib $(TOP_HANDOFF)/
-	cp $(TOP_FINAL)/frm_top.v $(TOP_HANDOFF)/frm_top.v
-	cp $(TOP_FINAL)/frm_top_func.spef $(TOP_HANDOFF)/frm_top.spef
-	cp $(TOP_FINAL)/spare_cells.txt $(TOP_HANDOFF)/frm_top_spare_cells.txt
-	cp constraints/frm_top.sdc $(TOP_HANDOFF)/frm_top.sdc
-	cp $(TOP_PART_VIEWS)/frm_part.lef $(TOP_PART_VIEWS)/frm_part.gds $(TOP_PART_VIEWS)/frm_part.v \
-	  $(TOP_PART_VIEWS)/frm_part_slow.lib $(TOP_PART_VIEWS)/frm_part_typ.lib \
-	  $(TOP_PART_VIEWS)/frm_part_fast.lib $(TOP_HANDOFF)/frm_part/
-	cp constraints/frm_part.sdc $(TOP_HANDOFF)/frm_part/frm_part.sdc
-	@ls $(TOP_HANDOFF) $(TOP_HANDOFF)/frm_part
