@@ -16,12 +16,14 @@ document.
 1. Deliverables
 ===============
 
-The hand-off views are built under ``build/`` of a clean checkout by
-``make views-top``, which builds the partition and the top through every
-stage first, and they are collected in ``build/frm_top/handoff/``, the
-partition's in its folder ``frm_part/``. LEVEL stands for ``frm_part``
-or ``frm_top`` and MODE for ``func``, ``mbist`` or ``shift``. The
-following table gives each view and where the flow writes it.
+The hand-off views are collected in one folder, ``build/handoff/``, by
+``make handoff``, which builds the partition and the top through every
+stage of a clean checkout first. ``make handoff HANDOFF_READY=`` takes
+the results that ``build/`` already holds. The target fails when an input
+is missing. A generated ``README.txt`` in the folder lists each file. LEVEL
+stands for ``frm_part`` or ``frm_top``, MODE for ``func``, ``mbist`` or
+``shift`` and CORNER for ``slow``, ``typ`` or ``fast``. The following
+table gives each view and where the flow writes it.
 
 .. list-table::
    :header-rows: 1
@@ -32,36 +34,47 @@ following table gives each view and where the flow writes it.
      - Hand-off name
    * - Filled and merged top GDS, four partition instances
      - ``build/frm_top/final/frm_top_filled.gds``
-     - ``frm_top.gds``
-   * - Partition GDS
-     - ``build/frm_part/final/frm_part.gds``
-     - ``frm_part/frm_part.gds``
+     - ``frm_top_filled.gds``
+   * - Partition GDS, as merged into the top
+     - ``build/frm_part/views/frm_part.gds``
+     - ``frm_part.gds``
    * - LEF, one for each level
      - ``build/LEVEL/views/LEVEL.lef``
-     - ``frm_top.lef``, ``frm_part/frm_part.lef``
-   * - Liberty at slow, typical and fast, one session per corner, from
-       an SDC without driving cells
-     - ``build/LEVEL/views/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - same names
-   * - Final netlist, scan-stitched, with fill and spares
+     - ``LEVEL.lef``
+   * - Liberty at each corner, one session per corner, from an SDC
+       without driving cells
+     - ``build/LEVEL/views/LEVEL_CORNER.lib``
+     - ``LEVEL_CORNER.lib``
+   * - Final netlist, scan-stitched, with every instance
      - ``build/LEVEL/final/LEVEL.v``
-     - ``frm_top.v``, ``frm_part/frm_part.v``
-   * - SPEF, nominal extraction, one for each mode
-     - ``build/LEVEL/final/LEVEL_MODE.spef``
-     - ``frm_top.spef`` (``func``)
-   * - SDC, every mode from one file
-     - ``constraints/LEVEL.sdc``
-     - ``frm_top.sdc``, ``frm_part/frm_part.sdc``
-   * - Spare-cell map
-     - ``build/LEVEL/final/spare_cells.txt``
+     - ``LEVEL.v``
+   * - Final netlist without fill, decap and antenna diodes
+     - written from ``build/LEVEL/final/LEVEL.odb``
+     - ``LEVEL_no_physical.v``
+   * - SPEF at each corner, for every mode
+     - ``build/LEVEL/final/LEVEL_func_CORNER.spef``
+     - ``LEVEL_CORNER.spef``
+   * - SDC of each mode
+     - ``constraints/LEVEL.sdc``, with the mode set
+     - ``LEVEL_MODE.sdc``
+   * - Spare-cell map of both levels in the top's coordinates
+     - ``build/LEVEL/final/spare_cells.txt``, each partition's through
+       its instance's placement
      - ``frm_top_spare_cells.txt``
 
-The spare-cell map lists every spare cell with its group, cell, place,
-orientation and the tie net on each input, for metal ECOs. The SPEF is
-the kit's nominal extraction. Sign-off extracts the layout again and
-scales capacitance by 1.12 at slow and 0.88 at fast, and the flow writes
-copies of each SPEF scaled the same way beside it. The state of
-each view's checks is in section 6.
+The spare-cell map lists every spare cell of the top and of the four
+partition instances with its group, hierarchical instance name, cell,
+lower-left corner and orientation in the top, and the net on each input,
+for metal ECOs. Each partition instance's origin and orientation are
+read from the top's final database. The SPEF is the kit's nominal
+extraction with every capacitance scaled for its corner (1.12 at slow,
+1.0 at typical and 0.88 at fast), as sign-off scales its own extraction.
+The extraction does not depend on the mode, so one file for each corner
+serves all three, and the target fails if the modes' files differ. The
+SPEF names the antenna diodes' pins, so timing reads the full netlist.
+Each mode's SDC is the level's file of section 5 with ``SIGNOFF_MODE``
+and ``clock_tree_built`` set at its head. The state of each view's
+checks is in section 6.
 
 
 2. Instantiating frm_top
@@ -268,6 +281,16 @@ the procedure ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``, which a
 chip-level session must also load. After the clock tree is built,
 ``clock_tree_built`` is set to 1 and the file is read again, so that the
 clocks are propagated and the port delays follow the built tree.
+
+The hand-off files of each mode (section 1) set the mode and
+``clock_tree_built`` themselves. They are read after the netlist and
+SPEF, as sign-off reads its files, because each port delay takes as its
+reference the register nearest the mean clock arrival of the loaded
+layout. On the databases of run r10, sessions that read only hand-off
+files (the LEFs, the slow Liberty, the full netlist, the slow SPEF and
+one mode's SDC) found every name in each file and gave the slow-corner
+setup slack that sign-off reports: -1.913 ns at the top in ``func`` and
+``mbist`` (282.4 ns in all) and +0.142 ns in the partition.
 
 
 6. Status and known limits

@@ -102,7 +102,8 @@ and calls it.
 |---|---|
 | `make place-part place-top` | both levels synthesized and placed under build/ |
 | `make cts-part route-part finish-part gds-part views-part` | the partition's tree, routes, repair, final database, GDS and views |
-| `make cts-top route-top finish-top gds-top views-top` | the top's tree, routes, repair, final database, merged GDS and hand-off views |
+| `make cts-top route-top finish-top gds-top views-top` | the top's tree, routes, repair, final database, merged GDS and views |
+| `make handoff` | the hand-off folder build/handoff of both levels, with a README.txt of its files; `HANDOFF_READY=` builds it from the results in build/ |
 | `make check-floorplan check-floorplan-top` | floorplan and scan targets |
 | `make scan-shift test-scan-shift` | shift simulation through every chain, and its self-test |
 | `make flat-timing tm2-spacing-top spares-part decap-part` (and the -top forms) | the project's own final-layout checks |
