@@ -7,7 +7,10 @@ part in it, and each finding below came with a concrete failing case.
 Rows R1 to R13 come from the review before design work, and the plan
 was fixed before the RTL was started. Rows S1 to S6 come from a second
 review of the same plan, and their fixes were settled in the
-specification while the RTL was written.
+specification while the RTL was written. Rows A1 to A3 come from a
+review of the add-bus read stage, the register stage in front of the
+add-bus output registers that was added after run r10 (specification
+section 4.1).
 
 1. Findings
 ===========
@@ -167,9 +170,83 @@ reason for none, and the testbench run or sign-off check that covers it.
      - Every frame starts in a new word, its last word holds three
        (DS3) or two (E3) bytes, and the first byte is in bits [31:24].
      - ``test=workload``, ``test=e3``, ``test=addbus``
+   * - A1
+     - The multiplexer resets for one cycle, with ``add_accept`` low
+       in cycle m only. The interleaver sees the low level in m + 1, so
+       it still reads a word in m against a credit granted before the
+       reset, and that word leaves in m + 2. The multiplexer is out of
+       reset from m + 1, grants all its free places there (16 in the
+       testbench), and then takes the word of m + 2 as well, so 17
+       words arrive for 16 places. ``test=addbus`` with this reset and draining stopped
+       for 60 cycles failed with one overrun of the testbench's
+       multiplexer, and passed on the RTL before the read stage. A
+       multiplexer that ignores ``add_valid`` in the first cycle with
+       ``add_accept`` low and in the cycle after, as the integration
+       notes (section 2.4) ask, overruns in the same way. After a reset
+       of two cycles the word of m + 2 comes in the first cycle with
+       ``add_accept`` high, and overruns a multiplexer that counts its
+       free places before it takes that cycle's word.
+     - blocks the function
+     - Either the output registers also drop a word when the
+       registered ``add_accept`` is low (``add_valid`` from
+       ``head_valid``, ``ready`` and ``link_up``), which brings the
+       window back to the first cycle with ``add_accept`` low and the
+       cycle after, or the rules of interface section 3.2 gain one
+       that ignores ``add_valid`` in the first cycle with
+       ``add_accept`` low and in the two cycles after, and the
+       integration notes and the testbench's multiplexer keep it.
+     - ``test=addbus``, once it resets the multiplexer for one cycle
+       and stops draining after it
+   * - A2
+     - The read stage is meant to keep every select net within one
+       bank, but one register set, ``read_ptr[5:2]``, selects the row
+       in all four banks. Each row bit therefore still reaches all 64
+       entries in the first cycle, and only the bank merge
+       (``read_ptr[1:0]``) leaves it. The banks are not placed apart
+       either, because in r10 the 624 flip-flops of every bank span
+       x = 504 to 2,505 um, as the whole FIFO does. On the r10 final
+       netlist at slow in ``func``, the buffer tree of
+       ``read_ptr[4]`` reached its first select gate 5.69 ns after the
+       clock edge, of the 6.68 ns that its path has, and that tree
+       stays in the first cycle.
+     - costs margin
+     - Specification section 4.1 and the comment above the read stage
+       say what the stage removes (the bank merge and the wire to the
+       output registers) and what it keeps.
+       If the routed top still misses on these paths, each bank gets
+       its own copy of the row pointer and its rows are kept together
+       at placement.
+     - sign-off ``slack`` of the top at slow on the ``u_ilv`` read
+       paths, in the first routed run with the read stage
+   * - A3
+     - Specification section 10.1 still names e25ef43 as the last
+       change to ``rtl/``, and the README says that the RTL is that of
+       e25ef43, but the read stage changes ``rtl/frm_ilv.sv``.
+       Section 10.1 also asks for a record in ``runs/`` of every later
+       RTL change, and this one has none.
+     - minor
+     - Section 10.1 and the README name the read stage's commit and
+       its reason, and ``runs/`` records it with the first top run
+       that builds it.
+     - the record of the first top run with the read stage
 
 2. Later changes
 ================
 
 Any later change to the architecture is reviewed in the same way before
 it is built, and its findings are added to this table.
+
+The review of the read stage also worked through the following cases
+and found each as the interface document states it: the latency of a
+word after its last byte (six cycles) and of a credit (n + 3), the
+restart table of interface section 3.2, a credit that arrives in the
+cycle of a send, a send from a full FIFO while a word is written, a
+word read in the last cycle before CORE_READY falls (dropped, with
+``add_valid`` never high while ``add_ready`` is low), a core reset alone
+in mid-traffic, and multiplexer resets of three cycles or more. The new
+registers are cleared by the core reset, as the output registers are,
+and their 159 flip-flops take the 13 ``core_clk`` chains of the top
+from 459 or 460 flip-flops (r10) to about 472. The output registers
+still drive the add-bus pins directly, so the change leaves the paths
+under the 3.0 ns output budget as they were, with +1.454 ns at worst
+in r10 (``add_data[31]``).
