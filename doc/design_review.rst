@@ -177,8 +177,8 @@ reason for none, and the testbench run or sign-off check that covers it.
        reset, and that word leaves in m + 2. The multiplexer is out of
        reset from m + 1, grants all its free places there (16 in the
        testbench), and then takes the word of m + 2 as well, so 17
-       words arrive for 16 places. ``test=addbus`` with this reset and draining stopped
-       for 60 cycles failed with one overrun of the testbench's
+       words arrive for 16 places. ``test=addbus`` with this reset and
+       draining stopped for 60 cycles failed with one overrun of the testbench's
        multiplexer, and passed on the RTL before the read stage. A
        multiplexer that ignores ``add_valid`` in the first cycle with
        ``add_accept`` low and in the cycle after, as the integration
@@ -187,14 +187,12 @@ reason for none, and the testbench run or sign-off check that covers it.
        ``add_accept`` high, and overruns a multiplexer that counts its
        free places before it takes that cycle's word.
      - blocks the function
-     - Either the output registers also drop a word when the
-       registered ``add_accept`` is low (``add_valid`` from
-       ``head_valid``, ``ready`` and ``link_up``), which brings the
-       window back to the first cycle with ``add_accept`` low and the
-       cycle after, or the rules of interface section 3.2 gain one
-       that ignores ``add_valid`` in the first cycle with
-       ``add_accept`` low and in the two cycles after, and the
-       integration notes and the testbench's multiplexer keep it.
+     - A word read in the cycle in which ``add_accept`` falls is put
+       back into the FIFO when the registered ``add_accept`` is low,
+       and the room check counts a word until it has left. The window
+       is back to the first cycle with ``add_accept`` low and the cycle
+       after, and no word of a frame is lost. The interface document
+       and the integration notes keep their rule.
      - ``test=addbus``, once it resets the multiplexer for one cycle
        and stops draining after it
    * - A2
@@ -211,11 +209,10 @@ reason for none, and the testbench run or sign-off check that covers it.
        stays in the first cycle.
      - costs margin
      - Specification section 4.1 and the comment above the read stage
-       say what the stage removes (the bank merge and the wire to the
-       output registers) and what it keeps.
-       If the routed top still misses on these paths, each bank gets
-       its own copy of the row pointer and its rows are kept together
-       at placement.
+       now say what the stage removes (the bank merge and the wire to
+       the output registers) and what it keeps. If the routed top still
+       misses on these paths, each bank gets its own copy of the row
+       pointer and its rows are kept together at placement.
      - sign-off ``slack`` of the top at slow on the ``u_ilv`` read
        paths, in the first routed run with the read stage
    * - A3
@@ -225,9 +222,9 @@ reason for none, and the testbench run or sign-off check that covers it.
        Section 10.1 also asks for a record in ``runs/`` of every later
        RTL change, and this one has none.
      - minor
-     - Section 10.1 and the README name the read stage's commit and
-       its reason, and ``runs/`` records it with the first top run
-       that builds it.
+     - Section 10.1 and the README name the read stage and its
+       reason, and ``runs/`` records it with run r11, the first top
+       run that builds it.
      - the record of the first top run with the read stage
 
 2. Later changes

@@ -272,13 +272,15 @@ with the core reset. It is therefore low from the core reset until the
 initialization that follows it is done, and again during the counter
 clear and initialization after memory BIST. ``add_accept`` is driven by
 the multiplexer and must be low while the multiplexer is in reset.
-Because the inputs are registered and a word is read from the FIFO one
-cycle before it leaves, ``add_valid`` can still be high in the first
-cycle with ``add_accept`` low and in the two cycles after. The
+Because the inputs are registered, ``add_valid`` can still be high in
+the first cycle with ``add_accept`` low and in the cycle after. The
 multiplexer is then in reset and ignores them, and those words are
-lost with the rest of its buffer. A word read from the FIFO in the last
-cycle before CORE_READY falls is dropped with the FIFO's other words,
-so ``add_valid`` is never high while ``add_ready`` is low.
+lost with the rest of its buffer. A word is read from the FIFO one
+cycle before it leaves. A word read in the cycle in which ``add_accept``
+first goes low stays in the FIFO and is sent after the restart. A word
+read in the last cycle before CORE_READY falls is dropped with the
+FIFO's other words, so ``add_valid`` is never high while ``add_ready``
+is low.
 
 The multiplexer must keep the following rules, which the testbench
 models:

@@ -692,15 +692,20 @@ packing state and the FIFO are emptied. Four partitions at full load
 give 1.70 bytes, or 0.424 words, per cycle.
 
 The FIFO is built as four banks of 16 rows. A word is sent in two
-cycles. In the first, each bank's row at the read pointer is registered
-next to that bank, together with the pointer's bank bits and the send
-decision. In the second, the registered bank entry is selected into the
-add-bus output registers. The select nets of the 16-row bank
-multiplexers then stay within one bank, and the 4-to-1 merge reads only
-registers. The stage adds one cycle to the add bus (a credit given in
-cycle n carries a word in cycle n + 3 at the earliest). It was added
-after run r10, in which the single 64-to-1 read multiplexer missed setup
-by 1.9 ns at the slow corner.
+cycles. In the first, each bank's row at the read pointer's row bits is
+registered, together with the pointer's bank bits and the send decision.
+In the second, the registered bank entry is selected into the add-bus
+output registers. The row bits still select in all four banks in the
+first cycle, but the 4-to-1 merge and the output registers read only
+registers, and the output registers lie at the south channel's mouth.
+The stage adds one cycle to the add bus (a credit given in cycle n
+carries a word in cycle n + 3 at the earliest). It was added after run
+r10, in which the single 64-to-1 read multiplexer missed setup by 1.9 ns
+at the slow corner. A word read in the cycle in which ``add_accept``
+first goes low is put back into the FIFO, so that the add bus ends as
+early after a multiplexer reset as it did without the stage and no word
+of a frame is lost. The FIFO's level for the room check counts a word
+until it has left on the add bus.
 
 The add bus is credit-based. The interleaver keeps a credit count of up
 to 63 and sends a word only with a credit, spending one. Credits are
@@ -1329,16 +1334,18 @@ every check above. It takes hours and runs outside CI.
 10.1 RTL freeze
 ---------------
 
-The RTL is frozen at commit e25ef43, the last change to ``rtl/`` (62 scan
-ports at the top). Since then the partition has been routed and signed
-off on that RTL without a change, and coverage runs in CI. A later change
-to ``rtl/`` needs a reason from a report, a review or a failing test, and
-is recorded in ``runs/``. One such change, a one-hot read pointer for the
-interleaver's FIFO against the add-bus setup miss, was tried and reverted
-in run r10, because it added 14% to the top's wire length and global
-routing sent some select lines round the die. A second change, after
-r10, registers the FIFO's bank rows before the add-bus output registers
-(section 4.1), which adds one cycle of add-bus latency. The partition's outline (1392.96 um by
+The RTL was frozen at commit e25ef43 (62 scan ports at the top). Since
+then the partition has been routed and signed off on that RTL without a
+change, and coverage runs in CI. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, and is recorded in
+``runs/``. One such change, a one-hot read pointer for the interleaver's
+FIFO against the add-bus setup miss, was tried and reverted in run r10,
+because it added 14% to the top's wire length and global routing sent
+some select lines round the die. A second change, after r10, registers
+the FIFO's bank rows ahead of the add-bus output registers (section 4.1,
+run r11). It changes ``frm_ilv`` alone, adds one cycle of add-bus
+latency and was reviewed (design review, rows A1 to A3). The partition's
+RTL is still that of e25ef43. The partition's outline (1392.96 um by
 933.66 um) and the top's (2926.56 um by 2472.12 um) are held as goals
-on ``die_area_um2`` in the locked limits. The cell counts are reported against 17,000
-and 13,000 from the trial synthesis on.
+on ``die_area_um2`` in the locked limits. The cell counts are reported
+against 17,000 and 13,000 from the trial synthesis on.

@@ -34,7 +34,7 @@ define stamp
 endef
 
 # A level's own additions to a shared stage
-hooks = $(wildcard flow/$(LEVEL)/hooks/$(1)_*.tcl)
+hooks = $(wildcard flow/$(LEVEL)/hooks/$(1)_*.tcl flow/$(LEVEL)/hooks/common_*.tcl)
 
 VIEW_FILES      = $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(BLOCK_LEFS) $(BLOCK_LIBS)
 OPENROAD_SCRIPT = $(FRM_ROOT)/flow/scripts/open.tcl
@@ -105,7 +105,7 @@ place: dpl
 CORNER_FILES = $(VIEW_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES) $(SDC_FILE) $(OPENROAD_SCRIPT) \
                flow/scripts/open_corners.tcl flow/scripts/rc.tcl
 # Sorted, because the order of .VARIABLES changes with make's command line
-CTS_VARS     = $(sort $(filter CTS_% SPARE_% PLACE_MAX_%,$(.VARIABLES)))
+CTS_VARS     = $(sort $(filter CTS_% SPARE_% PLACE_MAX_% PLACE_WIRE_%,$(.VARIABLES)))
 GRT_VARS     = $(sort $(filter GRT_% DECAP_% PLACE_MAX_%,$(.VARIABLES)))
 ROUTE_VARS   = $(sort $(filter ROUTE_%,$(.VARIABLES)))
 ECO_VARS     = $(sort $(filter ECO_% ROUTE_% PLACE_MAX_%,$(.VARIABLES)))

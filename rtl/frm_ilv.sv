@@ -162,6 +162,8 @@ module frm_ilv
   logic [BANKS-1:0]    bank_write;
   logic [3:0]          bank_row    [BANKS];
   logic                send;
+  logic                leave;
+  logic                undo;
 
   // Words are taken in partition order while there is room
   always_comb begin
@@ -251,8 +253,10 @@ module frm_ilv
     end
   end
 
-  // Level counts the words accepted, for the room check. Stored counts
-  // those already written, which are the ones that can be sent.
+  // Level counts the words accepted and not yet on the add bus, for the
+  // room check. Stored counts those written and not yet read, which are
+  // the ones that can be sent. A word read just as add_accept falls is
+  // put back (undo), so its slot stays taken until the word has left.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
@@ -266,9 +270,9 @@ module frm_ilv
       stored    <= '0;
     end else begin
       write_ptr <= write_ptr + 6'(accepted_count);
-      read_ptr  <= read_ptr + 6'(send);
-      level     <= level + 7'(accepted_count) - 7'(send);
-      stored    <= stored + 7'(write_count) - 7'(send);
+      read_ptr  <= read_ptr + 6'(send) - 6'(undo);
+      level     <= level + 7'(accepted_count) - 7'(leave);
+      stored    <= stored + 7'(write_count) - 7'(send) + 7'(undo);
     end
   end
 
@@ -323,7 +327,8 @@ module frm_ilv
   end
 
   // Read stage. Each bank's row at the read pointer is registered before the
-  // banks are merged, so that no select net spans the whole FIFO in one cycle.
+  // banks are merged, so the bank merge and the output registers read only
+  // registers.
   logic [ENTRY_W-1:0] bank_head [BANKS];
   logic [1:0]         head_bank;
   logic               head_valid;
@@ -346,6 +351,12 @@ module frm_ilv
 
   // A word read in the last cycle before ready falls is dropped with the
   // rest of the FIFO, because add_ready is already low when it would leave.
+  // One read in the cycle in which add_accept falls stays in the FIFO, so
+  // that add_valid ends as early after a multiplexer reset as without the
+  // read stage, and no word of a frame goes missing.
+  assign leave = head_valid & ready & link_up;
+  assign undo  = head_valid & ready & ~link_up;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       add_ready <= 1'b0;
@@ -355,8 +366,8 @@ module frm_ilv
       add_data  <= '0;
     end else begin
       add_ready <= ready;
-      add_valid <= head_valid & ready;
-      if (head_valid && ready) begin
+      add_valid <= leave;
+      if (leave) begin
         {add_sof, add_chan, add_data} <= bank_head[head_bank];
       end else begin
         {add_sof, add_chan, add_data} <= '0;

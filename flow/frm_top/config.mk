@@ -130,6 +130,10 @@ export PLACE_DENSITY              = 0.60
 export PLACE_PAD_SITES            = 1
 export PLACE_SETUP_MARGIN_NS      = 0.1
 export PLACE_MAX_DISPLACEMENT_UM  = 1500 1200
+# Placement estimate of signal and clock nets, in ohms and fF per um of
+# Steiner tree at the typical corner, fitted to the routed top's extraction
+# (r10)
+export PLACE_WIRE_RC              = signal 0.94 0.197 clock 1.61 0.166
 
 # ============================================================================
 # Clock tree
@@ -167,6 +171,10 @@ export GRT_SIGNAL_LAYERS      = Metal2-Metal5
 # Less derating than the partition's, since the spine's interleaver needs
 # the capacity
 export GRT_LAYER_ADJUSTMENTS  = Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
+# Global-route estimate of each layer, in ohms and fF per um of guide at
+# the typical corner, fitted to the routed top's extraction (r10).  The
+# spine's long buses carry more coupling than the partition's wires.
+export GRT_LAYER_RC           = Metal2 0.45 0.168 Metal3 0.45 0.165 Metal4 0.45 0.207 Metal5 0.45 0.185
 export GRT_SETUP_MARGIN_NS    = 0.05
 export GRT_HOLD_MARGIN_NS     = 0.05
 export GRT_ANTENNA_ITERATIONS = 3

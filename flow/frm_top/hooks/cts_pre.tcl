@@ -3,6 +3,9 @@
 # AXI clock tree, forwarded clock and hold repair across clocks
 # ============================================================================
 
+source $::env(FRM_ROOT)/flow/frm_top/hooks/common_wire_rc.tcl
+set_top_wire_rc
+
 # The port buffer that global placement put on s_axi_aclk sits on the
 # gate's output net, and the tree builder leaves a net alone once it holds a
 # buffer, so the whole AXI domain would hang on the gate unbuffered.  The

@@ -1,7 +1,10 @@
 # ============================================================================
 # dpl_pre.tcl
-# Buffer trees for the test controls
+# Wire estimates, test-control trees and south port buffers
 # ============================================================================
+
+source $::env(FRM_ROOT)/flow/frm_top/hooks/common_wire_rc.tcl
+set_top_wire_rc
 
 # scan_en and test_mode are held by case analysis in every mode, so
 # buffer_ports and repair_design pass over their nets.  Left alone, scan_en

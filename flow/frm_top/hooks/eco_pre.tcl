@@ -24,9 +24,11 @@ if {[info commands ::repair_timing_stock] eq ""} {
       set_false_path $check -to   $clock
     }
     # Removing a buffer on the routed top stopped the repair with GRT-0703
-    # (no routed segment reaches a pin of the merged net, r09)
+    # (no routed segment reaches a pin of the merged net, r09).  A pin swap
+    # sends the net to the reroute, which took u_ilv/_02901_ from 906 um
+    # round a counter macro to 2,728 um (r10).
     if {$check eq "-setup"} {
-      lappend args -skip_buffer_removal
+      lappend args -skip_buffer_removal -skip_pin_swap
     }
     uplevel 1 [list repair_timing_stock {*}$args]
     foreach clock $clocks {

@@ -3,6 +3,9 @@
 # Clock rules and antenna diodes before global route
 # ============================================================================
 
+source $::env(FRM_ROOT)/flow/frm_top/hooks/common_wire_rc.tcl
+set_top_wire_rc
+
 # The clock tree's wide-spacing rules are taken off.  Round the
 # interleaver the global router otherwise drops them itself, one net at a
 # time and restarting each time, and did not finish.
