@@ -147,6 +147,12 @@ short, it must do the following:
   the cycle after. Words sent in those cycles are lost and are not sent
   again.
 
+A credit given in cycle n carries a word in cycle n + 3 at the earliest,
+and a word leaves at the earliest six cycles after its last byte leaves
+its partition (interface sections 3.1 and 3.2). Both figures include the
+FIFO's read stage, which was added after run r10 and lengthened each by
+one cycle.
+
 ``add_ready`` falls after every memory BIST run as well as in a core
 reset, and the credits then restart by the same rule. The multiplexer must
 drain the full load of specification section 4.1 on average, or the

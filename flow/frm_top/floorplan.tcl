@@ -134,6 +134,23 @@ foreach inst $counters {
   [blockage [um [$box xMin]] [expr {$top - $band}] [expr {[um [$box xMax]] + $halo}] $top] setSoft
 }
 
+# Global placement keeps an instance in its region only through the
+# region's group, and left the regions without one unheeded: the east
+# through-bus stage ended at the spine's west end (r10).
+proc region_box {name x1 y1 x2 y2} {
+  set d $::dbu
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region [expr {round($x1 * $d)}] [expr {round($y1 * $d)}] \
+    [expr {round($x2 * $d)}] [expr {round($y2 * $d)}]
+  $region addGroup [odb::dbGroup_create $::block $name]
+  return $region
+}
+
+proc region_add {region inst} {
+  $region addInst $inst
+  [lindex [$region getGroups] 0] addInst $inst
+}
+
 # ============================================================================
 # Through-bus stages
 # ============================================================================
@@ -146,16 +163,14 @@ set stage_top [expr {$north - [snap [expr {$counter_h + $halo}] $row_h] - $halo 
 foreach {side pattern x1} [list \
     west thru_in_data*  $margin_x \
     east thru_out_data* [expr {$margin_x + $core_w - $end_w}]] {
-  set region [odb::dbRegion_create $block thru_$side]
-  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round(($spine_y + $halo) * $dbu)}] \
-    [expr {round(($x1 + $end_w) * $dbu)}] [expr {round($stage_top * $dbu)}]
+  set region [region_box thru_$side $x1 [expr {$spine_y + $halo}] [expr {$x1 + $end_w}] $stage_top]
   foreach bterm [$block getBTerms] {
     if {![string match $pattern [$bterm getName]]} {
       continue
     }
     foreach iterm [[$bterm getNet] getITerms] {
       if {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
-        $region addInst [$iterm getInst]
+        region_add $region [$iterm getInst]
       }
     }
   }
@@ -166,13 +181,6 @@ foreach {side pattern x1} [list \
 # Add-bus registers and packers
 # ============================================================================
 
-proc region_box {name x1 y1 x2 y2} {
-  set d $::dbu
-  set region [odb::dbRegion_create $::block $name]
-  odb::dbBox_create $region [expr {round($x1 * $d)}] [expr {round($y1 * $d)}] \
-    [expr {round($x2 * $d)}] [expr {round($y2 * $d)}]
-  return $region
-}
 
 # The add-bus output registers, the FIFO's read stage and the add-bus input
 # registers lie at the mouth of the south channel, through which every
@@ -191,7 +199,7 @@ foreach inst [$block getInsts] {
   }
   foreach pattern $patterns {
     if {[string match $pattern [$inst getName]]} {
-      $region addInst $inst
+      region_add $region $inst
       break
     }
   }
@@ -230,13 +238,13 @@ foreach inst $partitions {
 
   foreach member [$block getInsts] {
     if {[string match "u_ilv/g_part\\\[$index\\\]*" [string map {\\ {}} [$member getName]]]} {
-      $region addInst $member
+      region_add $region $member
     }
   }
   foreach iterm $pins {
     foreach load [[$iterm getNet] getITerms] {
       if {[$load getInst] ne $inst && [[[$load getInst] getMaster] isSequential]} {
-        $region addInst [$load getInst]
+        region_add $region [$load getInst]
       }
     }
   }
