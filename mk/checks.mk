@@ -55,7 +55,8 @@ PYTHON_EXE       ?= python3
 # partition alone
 FLAT_TOP ?= frm_top
 
-.PHONY: flat-timing tm2-spacing-part tm2-spacing-top spares-part spares-top decap-part decap-top
+.PHONY: flat-timing tm2-spacing-part tm2-spacing-top spares-part spares-top decap-part decap-top \
+        bist-netlist
 
 flat-timing:
 	FLAT_TOP=$(FLAT_TOP) FLAT_PART_DIR=$(CHECK_PART_FINAL) FLAT_TOP_DIR=$(CHECK_TOP_FINAL) \
@@ -79,6 +80,12 @@ decap-part:
 
 decap-top:
 	CHECK_DATABASE=$(CHECK_TOP_FINAL)/frm_top.odb $(CHECK_ROAD) scripts/check_decap.tcl
+
+# Memory BIST on the final netlists of both levels, from a random start and
+# from the reset state
+bist-netlist:
+	CHECK_PART_FINAL=$(CHECK_PART_FINAL) CHECK_TOP_FINAL=$(CHECK_TOP_FINAL) \
+	  scripts/bist_netlist.sh random reset
 
 # ============================================================================
 # Checks of the checks
