@@ -99,9 +99,9 @@ TEST_OUT = $(CHECK_OUT)/tests
 comma  := ,
 expect  = grep -q '$(1)' $(2) || { cat $(2); echo "no line of $(2) matches '$(1)'"; exit 1; }
 
-.PHONY: test-checks test-flat-timing test-tm2-spacing test-spares test-decap
+.PHONY: test-checks test-flat-timing test-tm2-spacing test-spares test-decap test-bist-netlist
 
-test-checks: test-flat-timing test-tm2-spacing test-spares test-decap
+test-checks: test-flat-timing test-tm2-spacing test-spares test-decap test-bist-netlist
 
 # func and mbist lose 50 nets' parasitics, and shift has no SPEF at all
 test-flat-timing:
@@ -157,6 +157,22 @@ test-decap:
 	@$(call expect,^FAIL decap_share: [0-9.]*%$(comma) at least 60%,$(TEST_OUT)/decap.log)
 	@echo "check_decap rejects tests/cases/decap_west_removed.tcl:"
 	@cat $(TEST_OUT)/decap.log
+
+# Bit 13 of partition 2's even slip macro stuck at 1: macro 7 fails and the
+# other 13 pass
+test-bist-netlist:
+	@mkdir -p $(TEST_OUT)
+	@if BIST_PATCH=tests/cases/bist_stuck_bit.patch BIST_OUT=$(TEST_OUT)/bist_netlist \
+	    CHECK_PART_FINAL=$(CHECK_PART_FINAL) CHECK_TOP_FINAL=$(CHECK_TOP_FINAL) \
+	    scripts/bist_netlist.sh random > $(TEST_OUT)/bist_netlist.log 2>&1; then \
+	  cat $(TEST_OUT)/bist_netlist.log; echo "bist_netlist passed a macro with a stuck bit"; exit 1; \
+	fi
+	@$(call expect,^BIST macro  7  partition 2 slip even  *FAIL$$,$(TEST_OUT)/bist_netlist.log)
+	@$(call expect,^BIST FAIL: 1 of 14 macros failed$(comma) 0 other errors$$,$(TEST_OUT)/bist_netlist.log)
+	@test $$(grep -c '^BIST macro .* PASS$$' $(TEST_OUT)/bist_netlist.log) -eq 13 \
+	  || { cat $(TEST_OUT)/bist_netlist.log; echo "bist_netlist did not pass the other 13 macros"; exit 1; }
+	@echo "bist_netlist rejects tests/cases/bist_stuck_bit.patch:"
+	@grep -E '^BIST (macro  7|FAIL)' $(TEST_OUT)/bist_netlist.log
 
 # ============================================================================
 # Sign-off
