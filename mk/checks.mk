@@ -228,6 +228,7 @@ signoff:
 	step decap-top           $(SIGNOFF_MAKE) decap-top; \
 	step xcheck              scripts/xcheck.sh; \
 	step xcheck-netlists     scripts/xcheck.sh $(PART)/final/frm_part.v $(TOP)/final/frm_top.v; \
+	step bist-netlist        $(SIGNOFF_MAKE) bist-netlist; \
 	step scan-shift-part     scripts/scan_shift.sh frm_part; \
 	step scan-shift-top      scripts/scan_shift.sh frm_top; \
 	step check-floorplan     $(SIGNOFF_MAKE) check-floorplan; \
