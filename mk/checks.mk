@@ -55,7 +55,8 @@ PYTHON_EXE       ?= python3
 # partition alone
 FLAT_TOP ?= frm_top
 
-.PHONY: flat-timing tm2-spacing-part tm2-spacing-top spares-part spares-top decap-part decap-top
+.PHONY: flat-timing tm2-spacing-part tm2-spacing-top spares-part spares-top decap-part decap-top \
+        bist-netlist
 
 flat-timing:
 	FLAT_TOP=$(FLAT_TOP) FLAT_PART_DIR=$(CHECK_PART_FINAL) FLAT_TOP_DIR=$(CHECK_TOP_FINAL) \
@@ -80,6 +81,12 @@ decap-part:
 decap-top:
 	CHECK_DATABASE=$(CHECK_TOP_FINAL)/frm_top.odb $(CHECK_ROAD) scripts/check_decap.tcl
 
+# Memory BIST on the final netlists of both levels, from a random start and
+# from the reset state
+bist-netlist:
+	CHECK_PART_FINAL=$(CHECK_PART_FINAL) CHECK_TOP_FINAL=$(CHECK_TOP_FINAL) \
+	  scripts/bist_netlist.sh random reset
+
 # ============================================================================
 # Checks of the checks
 # ============================================================================
@@ -92,9 +99,9 @@ TEST_OUT = $(CHECK_OUT)/tests
 comma  := ,
 expect  = grep -q '$(1)' $(2) || { cat $(2); echo "no line of $(2) matches '$(1)'"; exit 1; }
 
-.PHONY: test-checks test-flat-timing test-tm2-spacing test-spares test-decap
+.PHONY: test-checks test-flat-timing test-tm2-spacing test-spares test-decap test-bist-netlist
 
-test-checks: test-flat-timing test-tm2-spacing test-spares test-decap
+test-checks: test-flat-timing test-tm2-spacing test-spares test-decap test-bist-netlist
 
 # func and mbist lose 50 nets' parasitics, and shift has no SPEF at all
 test-flat-timing:
@@ -151,6 +158,22 @@ test-decap:
 	@echo "check_decap rejects tests/cases/decap_west_removed.tcl:"
 	@cat $(TEST_OUT)/decap.log
 
+# Bit 13 of partition 2's even slip macro stuck at 1: macro 7 fails and the
+# other 13 pass
+test-bist-netlist:
+	@mkdir -p $(TEST_OUT)
+	@if BIST_PATCH=tests/cases/bist_stuck_bit.patch BIST_OUT=$(TEST_OUT)/bist_netlist \
+	    CHECK_PART_FINAL=$(CHECK_PART_FINAL) CHECK_TOP_FINAL=$(CHECK_TOP_FINAL) \
+	    scripts/bist_netlist.sh random > $(TEST_OUT)/bist_netlist.log 2>&1; then \
+	  cat $(TEST_OUT)/bist_netlist.log; echo "bist_netlist passed a macro with a stuck bit"; exit 1; \
+	fi
+	@$(call expect,^BIST macro  7  partition 2 slip even  *FAIL$$,$(TEST_OUT)/bist_netlist.log)
+	@$(call expect,^BIST FAIL: 1 of 14 macros failed$(comma) 0 other errors$$,$(TEST_OUT)/bist_netlist.log)
+	@test $$(grep -c '^BIST macro .* PASS$$' $(TEST_OUT)/bist_netlist.log) -eq 13 \
+	  || { cat $(TEST_OUT)/bist_netlist.log; echo "bist_netlist did not pass the other 13 macros"; exit 1; }
+	@echo "bist_netlist rejects tests/cases/bist_stuck_bit.patch:"
+	@grep -E '^BIST (macro  7|FAIL)' $(TEST_OUT)/bist_netlist.log
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -205,6 +228,7 @@ signoff:
 	step decap-top           $(SIGNOFF_MAKE) decap-top; \
 	step xcheck              scripts/xcheck.sh; \
 	step xcheck-netlists     scripts/xcheck.sh $(PART)/final/frm_part.v $(TOP)/final/frm_top.v; \
+	step bist-netlist        $(SIGNOFF_MAKE) bist-netlist; \
 	step scan-shift-part     scripts/scan_shift.sh frm_part; \
 	step scan-shift-top      scripts/scan_shift.sh frm_top; \
 	step check-floorplan     $(SIGNOFF_MAKE) check-floorplan; \
