@@ -134,21 +134,20 @@ foreach inst $counters {
   [blockage [um [$box xMin]] [expr {$top - $band}] [expr {[um [$box xMax]] + $halo}] $top] setSoft
 }
 
-# Global placement keeps an instance in its region only through the
-# region's group, and left the regions without one unheeded: the east
-# through-bus stage ended at the spine's west end (r10).
+# A region names a field and the cells that the global placement hook
+# (hooks/gpl_pre.tcl) moves into it.  Global placement itself ignores a
+# region without a group, and with one it diverged (GPL-0304), because it
+# counted every blockage and partition of the die into each region.
 proc region_box {name x1 y1 x2 y2} {
   set d $::dbu
   set region [odb::dbRegion_create $::block $name]
   odb::dbBox_create $region [expr {round($x1 * $d)}] [expr {round($y1 * $d)}] \
     [expr {round($x2 * $d)}] [expr {round($y2 * $d)}]
-  $region addGroup [odb::dbGroup_create $::block $name]
   return $region
 }
 
 proc region_add {region inst} {
   $region addInst $inst
-  [lindex [$region getGroups] 0] addInst $inst
 }
 
 # ============================================================================
@@ -217,7 +216,8 @@ foreach inst $partitions {
   set index [string index $name end]
   set pins  {}
   foreach iterm [$inst getITerms] {
-    if {[string match egr_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+    if {[string match egr_* [[$iterm getMTerm] getName]] && [$iterm getIoType] eq "OUTPUT"
+        && [$iterm getNet] ne "NULL"} {
       lappend pins $iterm
     }
   }
@@ -243,7 +243,8 @@ foreach inst $partitions {
   }
   foreach iterm $pins {
     foreach load [[$iterm getNet] getITerms] {
-      if {[$load getInst] ne $inst && [[[$load getInst] getMaster] isSequential]} {
+      set master [[$load getInst] getMaster]
+      if {[$master isSequential] && ![$master isBlock]} {
         region_add $region [$load getInst]
       }
     }
