@@ -132,17 +132,11 @@ set ::env(SIGNOFF_MODE) $mode
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled      1
 
-sta::redirect_string_begin
-read_sdc $root/constraints/$top.sdc
-set text [sta::redirect_string_end]
-puts -nonewline $text
-set misses [regexp -all -line {^Warning.* not found\.$} $text]
-if {$misses} {
-  fail "$misses names in $top.sdc match nothing"
-}
-
-# The SDC's loads come before the SPEF, so each net's load is final when the
-# parasitics are read.
+# Parasitics come before the SDC, as sign-off reads them, so that a
+# reference pin chosen by at_mean_arrival sees the wired clock tree.  They
+# are read only once, because the SDC sets every load before it asks for an
+# arrival, and a second reading after the SDC, as sign-off does, gave wrong
+# loads on nets inside and across the partitions.
 if {$top eq "frm_part"} {
   read_spef [dict get $spefs frm_part]
 } else {
@@ -154,6 +148,15 @@ if {$top eq "frm_part"} {
   foreach partition $partitions {
     read_spef -path [get_full_name $partition] [dict get $spefs frm_part]
   }
+}
+
+sta::redirect_string_begin
+read_sdc $root/constraints/$top.sdc
+set text [sta::redirect_string_end]
+puts -nonewline $text
+set misses [regexp -all -line {^Warning.* not found\.$} $text]
+if {$misses} {
+  fail "$misses names in $top.sdc match nothing"
 }
 
 # Drivers whose output is left open (clock-tree dummy loads, spare cells)
