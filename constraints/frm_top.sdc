@@ -121,8 +121,16 @@ if {![info exists ::env(FRM_TIMING_VIEW)]} {
   set_load 0.010 [all_outputs]
 }
 
-set core_outside [at_mean_arrival core_clk]
-set thru_outside [at_mean_arrival thru_clk]
+# Flat timing of the whole chip sets port_reference_pins to the pins that
+# this file chose in a session of the top alone, because a mean that also
+# counted the partitions' registers would move every port budget.
+if {[info exists ::port_reference_pins]} {
+  set core_outside [list -clock core_clk -reference_pin [get_pins [dict get $::port_reference_pins core_clk]]]
+  set thru_outside [list -clock thru_clk -reference_pin [get_pins [dict get $::port_reference_pins thru_clk]]]
+} else {
+  set core_outside [at_mean_arrival core_clk]
+  set thru_outside [at_mean_arrival thru_clk]
+}
 
 # In shift every port gets 40% of the 40 ns period against its own clock
 #                                func and mbist    shift

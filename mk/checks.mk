@@ -43,9 +43,11 @@ test-scan-shift: place-part
 # Final-layout checks
 # ============================================================================
 
-# Final folders of both levels.  A frozen copy can stand in for either
+# Final folders of both levels, and the partition's views that the top was
+# built with.  A frozen copy can stand in for any of them
 # (make decap-part CHECK_PART_FINAL=build/part_r05).
 CHECK_PART_FINAL ?= $(PART)/final
+CHECK_PART_VIEWS ?= $(TOP_PART_VIEWS)
 CHECK_TOP_FINAL  ?= $(TOP)/final
 CHECK_OUT         = build/checks
 CHECK_ROAD        = openroad -exit -no_init -no_splash -threads 1
@@ -58,8 +60,9 @@ FLAT_TOP ?= frm_top
 .PHONY: flat-timing tm2-spacing-part tm2-spacing-top spares-part spares-top decap-part decap-top
 
 flat-timing:
-	FLAT_TOP=$(FLAT_TOP) FLAT_PART_DIR=$(CHECK_PART_FINAL) FLAT_TOP_DIR=$(CHECK_TOP_FINAL) \
-	  FLAT_OUT=$(CHECK_OUT)/flat_timing sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	FLAT_TOP=$(FLAT_TOP) FLAT_PART_DIR=$(CHECK_PART_FINAL) FLAT_PART_VIEWS=$(CHECK_PART_VIEWS) \
+	  FLAT_TOP_DIR=$(CHECK_TOP_FINAL) FLAT_OUT=$(CHECK_OUT)/flat_timing \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 tm2-spacing-part:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECK_PART_FINAL)/frm_part.gds

@@ -5,16 +5,19 @@
 
 # Run as: sta -no_init -no_splash -exit scripts/flat_timing.tcl
 # The first session starts one session for each mode and corner, because
-# several corners in one session mix a generated clock's latency.
+# several corners in one session mix a generated clock's latency.  Each of
+# them first runs a session of the top alone in openroad (FLAT_PASS set to
+# reference), which gives the reference pins of the top's port delays.
 
 set modes   {func mbist shift}
 set corners {slow fast}
 
-set root     [file normalize [file dirname [info script]]/..]
-set top      [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "frm_top"}]
-set part_dir [expr {[info exists ::env(FLAT_PART_DIR)] ? $::env(FLAT_PART_DIR) : "$root/build/frm_part/final"}]
-set top_dir  [expr {[info exists ::env(FLAT_TOP_DIR)] ? $::env(FLAT_TOP_DIR) : "$root/build/frm_top/final"}]
-set out_dir  [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "$root/build/checks/flat_timing"}]
+set root      [file normalize [file dirname [info script]]/..]
+set top       [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "frm_top"}]
+set part_dir  [expr {[info exists ::env(FLAT_PART_DIR)] ? $::env(FLAT_PART_DIR) : "$root/build/frm_part/final"}]
+set views_dir [expr {[info exists ::env(FLAT_PART_VIEWS)] ? $::env(FLAT_PART_VIEWS) : "$root/build/frm_part/views"}]
+set top_dir   [expr {[info exists ::env(FLAT_TOP_DIR)] ? $::env(FLAT_TOP_DIR) : "$root/build/frm_top/final"}]
+set out_dir   [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "$root/build/checks/flat_timing"}]
 
 # Nets without parasitics that pass.  More than a few means a SPEF that
 # belongs to another netlist.
@@ -52,11 +55,31 @@ if {![info exists ::env(FLAT_MODE)]} {
 
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+set pass   [expr {[info exists ::env(FLAT_PASS)] ? $::env(FLAT_PASS) : "flat"}]
 set label  "flat_timing $mode $corner"
+if {$pass eq "reference"} {
+  append label " reference"
+}
 
 proc fail {message} {
   puts "FAIL $::label: $message"
   exit 1
+}
+
+# Drivers whose output is left open (clock-tree dummy loads, spare cells)
+# have no net to annotate and are not counted.
+proc unannotated_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s+(\S+)$} $line -> name] && [[sta::find_pin $name] net] ne "NULL"} {
+      puts "unannotated $name"
+      incr count
+    }
+  }
+  return $count
 }
 
 # ============================================================================
@@ -94,11 +117,101 @@ foreach {level dir} $levels {
   lappend files $dir/$level.v $spef
 }
 lappend files $root/constraints/$top.sdc
+
+# The top alone reads each partition instance as the abstract and the
+# Liberty view of its own final run.
+if {$top ne "frm_part"} {
+  set kit_lef  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+  set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+  set lefs [list $kit_lef/sg13g2_tech.lef \
+                 $kit_lef/sg13g2_stdcell.lef \
+                 $sram_lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+                 $sram_lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+                 $views_dir/frm_part.lef]
+  set part_lib $views_dir/frm_part_$corner.lib
+  lappend files {*}$lefs $part_lib $views_dir/frm_part.v
+}
 foreach file $files {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
 }
+
+# ============================================================================
+# Reference pins
+# ============================================================================
+
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers.  at_mean_arrival in the SDC finds it in a session of the top
+# alone, where the partitions are macros and left out, and that session
+# prints the pin chosen for each clock.  The flat session would count the
+# partitions' registers too, so its SDC takes these pins instead.
+if {$pass eq "reference"} {
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  foreach lib [concat [dict get $libs $corner] [list $part_lib]] {
+    read_liberty $lib
+  }
+  read_verilog $top_dir/$top.v
+  link_design $top
+  read_spef [dict get $spefs $top]
+
+  set ::clock_tree_built 1
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $root/constraints/$top.sdc
+  set unannotated [unannotated_nets]
+  if {$unannotated > $unannotated_max} {
+    fail "$unannotated unannotated nets, over $unannotated_max"
+  }
+  if {![array exists ::clock_arrival::chosen]} {
+    fail "$top.sdc chose no reference pin"
+  }
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    puts "reference_pin $clock [get_full_name $::clock_arrival::chosen($key)]"
+  }
+  puts "PASS $label: $unannotated unannotated nets"
+  exit 0
+}
+
+if {$top ne "frm_part"} {
+  set netlists {}
+  foreach file [list $part_dir/frm_part.v $views_dir/frm_part.v] {
+    set channel [open $file]
+    lappend netlists [read $channel]
+    close $channel
+  }
+  if {[lindex $netlists 0] ne [lindex $netlists 1]} {
+    fail "$views_dir and $part_dir hold different frm_part netlists"
+  }
+  unset netlists
+
+  file mkdir $out_dir
+  set log $out_dir/${mode}_${corner}_reference.log
+  set ::env(FLAT_PASS) reference
+  set status [catch {exec openroad -no_init -no_splash -threads 1 -exit [file normalize [info script]] > $log 2>@1}]
+  unset ::env(FLAT_PASS)
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set ::port_reference_pins [dict create]
+  foreach {match clock pin} [regexp -all -inline -line {^reference_pin (\S+) (\S+)$} $text] {
+    dict set ::port_reference_pins $clock $pin
+  }
+  if {$status || ![regexp -line {^PASS } $text] || [dict size $::port_reference_pins] == 0} {
+    set reason "see $log"
+    regexp -line {^FAIL [^:]*: (.*)$} $text -> reason
+    fail "no reference pins from the top alone: $reason"
+  }
+  dict for {clock pin} $::port_reference_pins {
+    puts "$label: $clock ports against $pin"
+  }
+}
+
+# ============================================================================
+# Flat design
+# ============================================================================
 
 foreach lib [dict get $libs $corner] {
   read_liberty $lib
@@ -159,18 +272,7 @@ if {$misses} {
   fail "$misses names in $top.sdc match nothing"
 }
 
-# Drivers whose output is left open (clock-tree dummy loads, spare cells)
-# have no net to annotate and are not counted.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set text [sta::redirect_string_end]
-set unannotated 0
-foreach line [split $text \n] {
-  if {[regexp {^\s+(\S+)$} $line -> name] && [[sta::find_pin $name] net] ne "NULL"} {
-    puts "unannotated $name"
-    incr unannotated
-  }
-}
+set unannotated [unannotated_nets]
 
 # The timer also lists endpoints that have a setup bound but no hold check
 # (asynchronous inputs under set_max_delay with set_false_path -hold) and
