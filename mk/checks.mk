@@ -99,7 +99,9 @@ expect  = grep -q '$(1)' $(2) || { cat $(2); echo "no line of $(2) matches '$(1)
 
 test-checks: test-flat-timing test-tm2-spacing test-spares test-decap
 
-# func and mbist lose 50 nets' parasitics, and shift has no SPEF at all
+# The partition alone: func and mbist lose 50 nets' parasitics, and shift has
+# no SPEF at all.  The top: the partition's views hold another netlist and
+# no fast Liberty.
 test-flat-timing:
 	@mkdir -p $(TEST_OUT)
 	tests/cases/flat_timing_cut_spef.sh $(CHECK_PART_FINAL) $(TEST_OUT)/flat_timing_views
@@ -111,6 +113,16 @@ test-flat-timing:
 	@$(call expect,^FAIL flat_timing shift slow: cannot read .*/frm_part_shift.spef$$,$(TEST_OUT)/flat_timing.log)
 	@echo "flat_timing rejects tests/cases/flat_timing_cut_spef.sh:"
 	@grep '^FAIL' $(TEST_OUT)/flat_timing.log
+	tests/cases/flat_timing_stale_views.sh $(CHECK_PART_VIEWS) $(TEST_OUT)/flat_timing_stale_views
+	@if FLAT_TOP=frm_top FLAT_PART_DIR=$(CHECK_PART_FINAL) FLAT_PART_VIEWS=$(TEST_OUT)/flat_timing_stale_views \
+	    FLAT_TOP_DIR=$(CHECK_TOP_FINAL) FLAT_OUT=$(TEST_OUT)/flat_timing_top \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(TEST_OUT)/flat_timing_top.log 2>&1; then \
+	  cat $(TEST_OUT)/flat_timing_top.log; echo "flat_timing passed the views of another run"; exit 1; \
+	fi
+	@$(call expect,^FAIL flat_timing func slow: .* and .* hold different frm_part netlists$$,$(TEST_OUT)/flat_timing_top.log)
+	@$(call expect,^FAIL flat_timing func fast: cannot read .*/frm_part_fast.lib$$,$(TEST_OUT)/flat_timing_top.log)
+	@echo "flat_timing rejects tests/cases/flat_timing_stale_views.sh:"
+	@grep '^FAIL' $(TEST_OUT)/flat_timing_top.log
 
 # Two pairs break TM2.bR, at (30, 8) and at (692, 30), and three pass
 test-tm2-spacing:
