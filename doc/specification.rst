@@ -948,8 +948,14 @@ The scan and test pins are on the south edge, because the north channel
 could not take them as well. The south channel carries the add bus (44
 wires) and the test wiring (122 wires), 166 of 250 tracks.
 
-The following table gives the contents of the spine from west to east.
-The through-bus stages take 160 um at each end.
+The following table gives the planned contents of the spine from west
+to east. The counter macros are placed by the floorplan script, and the
+logic by the global placer. Fields that held the through-bus stages at
+the spine's ends, each packer in front of its partition's egress pins
+and the add-bus registers at the south channel's mouth were tried in run
+r11. They left the read stage far from the FIFO's rows and set the
+worst slack at global route to -0.83 ns, against +0.03 ns without them,
+so they were removed (runs/r11 record).
 
 ==================================== ==========================================
 Place                                Contents

@@ -67,23 +67,15 @@ export ABC_CLOCK_PERIOD_IN_PS  = 7518.8
 # ============================================================================
 
 export REMOVE_ABC_BUFFERS       = 1
-export FLOORPLAN_MARGIN_UM       = 40
-export FLOORPLAN_CHANNEL_UM      = 60
+export FLOORPLAN_MARGIN_UM      = 40
+export FLOORPLAN_CHANNEL_UM     = 60
 # The spine takes the top's own cells.  At 420 um the rows were 66% full
 # after the tree, and global routing did not converge round the
 # interleaver, so the spine is 100 um higher.
-export FLOORPLAN_SPINE_UM        = 520
-export FLOORPLAN_MACRO_HALO_UM   = 10
-export FLOORPLAN_HOLD_BAND_UM    = 20
-export FLOORPLAN_THRU_END_UM     = 160
-# About 200 add-bus scan registers at 63.5 um2 fill 54% of the field over
-# the south channel's mouth, and a packer's 290 registers and its gates
-# about half of its field beside it
-export FLOORPLAN_ADD_MOUTH_UM    = 120
-export FLOORPLAN_ADD_DEPTH_UM    = 200
-export FLOORPLAN_PACKER_UM       = 300
-export FLOORPLAN_PACKER_DEPTH_UM = 160
-export FLOORPLAN_SIGNAL_LAYERS   = Metal2-Metal5
+export FLOORPLAN_SPINE_UM       = 520
+export FLOORPLAN_MACRO_HALO_UM  = 10
+export FLOORPLAN_HOLD_BAND_UM   = 20
+export FLOORPLAN_SIGNAL_LAYERS  = Metal2-Metal5
 
 # ============================================================================
 # Scan

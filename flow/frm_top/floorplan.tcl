@@ -134,125 +134,6 @@ foreach inst $counters {
   [blockage [um [$box xMin]] [expr {$top - $band}] [expr {[um [$box xMax]] + $halo}] $top] setSoft
 }
 
-# A region names a field and the cells that the global placement hook
-# (hooks/gpl_pre.tcl) moves into it.  Global placement itself ignores a
-# region without a group, and with one it diverged (GPL-0304), because it
-# counted every blockage and partition of the die into each region.
-proc region_box {name x1 y1 x2 y2} {
-  set d $::dbu
-  set region [odb::dbRegion_create $::block $name]
-  odb::dbBox_create $region [expr {round($x1 * $d)}] [expr {round($y1 * $d)}] \
-    [expr {round($x2 * $d)}] [expr {round($y2 * $d)}]
-  return $region
-}
-
-proc region_add {region inst} {
-  $region addInst $inst
-}
-
-# ============================================================================
-# Through-bus stages
-# ============================================================================
-
-# The first stage is found from the thru_in_data pins and lies at the spine's
-# west end, the second drives thru_out_data and lies at its east end.
-set end_w $::env(FLOORPLAN_THRU_END_UM)
-set counter_h [um [[[lindex $counters 0] getMaster] getHeight]]
-set stage_top [expr {$north - [snap [expr {$counter_h + $halo}] $row_h] - $halo - $band}]
-foreach {side pattern x1} [list \
-    west thru_in_data*  $margin_x \
-    east thru_out_data* [expr {$margin_x + $core_w - $end_w}]] {
-  set region [region_box thru_$side $x1 [expr {$spine_y + $halo}] [expr {$x1 + $end_w}] $stage_top]
-  foreach bterm [$block getBTerms] {
-    if {![string match $pattern [$bterm getName]]} {
-      continue
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
-        region_add $region [$iterm getInst]
-      }
-    }
-  }
-  puts "Through-bus $side stage: [llength [$region getRegionInsts]] registers"
-}
-
-# ============================================================================
-# Add-bus registers and packers
-# ============================================================================
-
-
-# The add-bus output registers, the FIFO's read stage and the add-bus input
-# registers lie at the mouth of the south channel, through which every
-# add_ wire runs to its pin.  Left free, the output registers spread 500 um
-# along the spine (r10), and their port buffers with them.
-set centre  [expr {$margin_x + $part_w + $channel / 2.0}]
-set mouth_w $::env(FLOORPLAN_ADD_MOUTH_UM)
-set low     [expr {$spine_y + $halo}]
-set high    [expr {$north - $halo}]
-set region  [region_box add_mouth [expr {$centre - $mouth_w / 2.0}] $low \
-  [expr {$centre + $mouth_w / 2.0}] [expr {$low + $::env(FLOORPLAN_ADD_DEPTH_UM)}]]
-set patterns {u_ilv/add_* u_ilv/bank_head* u_ilv/head_* u_ilv/credit_pin* u_ilv/accept_pin* u_ilv/ready_pin*}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential]} {
-    continue
-  }
-  foreach pattern $patterns {
-    if {[string match $pattern [$inst getName]]} {
-      region_add $region $inst
-      break
-    }
-  }
-}
-puts "Add-bus registers at the south channel: [llength [$region getRegionInsts]]"
-
-# Each partition's packing state, its clock gates and the registers that
-# take the partition's egress pins lie in front of those pins, beside the
-# add-bus field.  Left free, partition 2's packer lay 1,000 um from its
-# pins, and its byte-taken net ran 906 um to it (r10).
-set packer_w $::env(FLOORPLAN_PACKER_UM)
-set packer_h $::env(FLOORPLAN_PACKER_DEPTH_UM)
-foreach inst $partitions {
-  set name  [$inst getName]
-  set index [string index $name end]
-  set pins  {}
-  foreach iterm [$inst getITerms] {
-    if {[string match egr_* [[$iterm getMTerm] getName]] && [$iterm getIoType] eq "OUTPUT"
-        && [$iterm getNet] ne "NULL"} {
-      lappend pins $iterm
-    }
-  }
-  set xs [lmap iterm $pins {um [[$iterm getBBox] xMin]}]
-  set pin_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  if {$pin_x < $centre} {
-    set x2 [expr {$centre - $mouth_w / 2.0}]
-    set x1 [expr {$x2 - $packer_w}]
-  } else {
-    set x1 [expr {$centre + $mouth_w / 2.0}]
-    set x2 [expr {$x1 + $packer_w}]
-  }
-  if {[um [[$inst getBBox] yMin]] > $spine_y} {
-    set region [region_box packer_$index $x1 [expr {$high - $packer_h}] $x2 $high]
-  } else {
-    set region [region_box packer_$index $x1 $low $x2 [expr {$low + $packer_h}]]
-  }
-
-  foreach member [$block getInsts] {
-    if {[string match "u_ilv/g_part\\\[$index\\\]*" [string map {\\ {}} [$member getName]]]} {
-      region_add $region $member
-    }
-  }
-  foreach iterm $pins {
-    foreach load [[$iterm getNet] getITerms] {
-      set master [[$load getInst] getMaster]
-      if {[$master isSequential] && ![$master isBlock]} {
-        region_add $region [$load getInst]
-      }
-    }
-  }
-  puts [format "Packer %s: %d cells in front of pins at x = %.1f um" $index \
-    [llength [$region getRegionInsts]] $pin_x]
-}
-
 # ============================================================================
 # Pins
 # ============================================================================
@@ -261,6 +142,7 @@ foreach inst $partitions {
 # South: add bus and test at the south channel.  West: through bus in with
 # its clock and reset; east: through bus out, both at the spine.
 set die_w  [expr {$core_w + 2 * $margin_x}]
+set centre [expr {$margin_x + $part_w + $channel / 2.0}]
 set spine_low  [format %.2f [expr {$spine_y + $halo}]]
 set spine_high [format %.2f [expr {$north - $halo}]]
 
