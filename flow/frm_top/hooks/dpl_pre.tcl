@@ -23,23 +23,28 @@ foreach port {scan_en test_mode} {
   puts [format "Test control %-9s drives %d pins from its port" $port [llength [$net getITerms]]]
 }
 
-# Every south output runs about 950 um down the south channel, where no
+# Every south port runs about 950 um down the south channel, where no
 # cell may stand, and 166 wires lie side by side.  Routed, the wire loaded
-# a buf_2 port buffer with 881 fF against its 600 fF limit (add_data[6],
-# r10), which the placement estimate did not foresee.  The port buffers of
-# the south outputs are therefore buf_8 from the start.
+# a buf_2 output buffer with 881 fF against its 600 fF limit (add_data[6],
+# r10), which the placement estimate did not foresee, and a buf_1 input
+# buffer drove u_part3/scan_in[1] with a 0.74 ns slew, so that the delay
+# cell behind the pin missed setup by 0.062 ns in flat timing (r11).  The
+# port buffers of the south pins are therefore buf_8 from the start.
 set block  [ord::get_db_block]
 set strong [[ord::get_db] findMaster sg13g2_buf_8]
 set south  [[$block getDieArea] yMin]
 set sized  0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [[$bterm getBBox] yMin] != $south} {
+  if {[[$bterm getBBox] yMin] != $south || [$bterm getNet] eq "NULL"} {
     continue
   }
-  set driver [[$bterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    [$driver getInst] swapMaster $strong
-    incr sized
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+        && [$iterm isOutputSignal] == ([$bterm getIoType] eq "OUTPUT")} {
+      $inst swapMaster $strong
+      incr sized
+    }
   }
 }
-puts "South output port buffers made buf_8: $sized"
+puts "South port buffers made buf_8: $sized"
