@@ -187,6 +187,11 @@ module frm_tb;
   longint       slip_from [ALL_CHANNELS][$];
   longint       slip_to [ALL_CHANNELS][$];
 
+  // A credit given in cycle n carries a word in n + 3 at the earliest, and
+  // words read before add_accept fell leave up to two cycles after it
+  localparam int CREDIT_LATENCY   = 3;
+  localparam int ACCEPT_LOW_WORDS = 3;
+
   // Add bus and multiplexer
   bit           monitor_on;
   bit           lenient;
@@ -204,6 +209,13 @@ module frm_tb;
   longint       bytes_at_pulse [64];
   longint       words_after_accept_low;
   int           accept_low_cycles;
+
+  // Credits that the interleaver may still hold, by the cycle in which each
+  // was given, and the last cycle with add_accept or add_ready low
+  longint       bus_cycle;
+  longint       credit_given [$];
+  longint       link_down;
+  longint       link_down_seen [CREDIT_LATENCY];
 
   // AXI monitor
   bit           axi_held;
@@ -261,6 +273,10 @@ module frm_tb;
     frame_pulses           = 0;
     words_after_accept_low = 0;
     accept_low_cycles      = 0;
+    bus_cycle              = 0;
+    link_down              = 0;
+    foreach (link_down_seen[i])
+      link_down_seen[i] = 0;
     axi_held               = 0;
     writes_open            = 0;
     reads_open             = 0;
@@ -397,6 +413,28 @@ module frm_tb;
     end
     add_frame <= (frame_phase == 0);
 
+    // Credit ledger. A low add_accept or add_ready clears the count, so a
+    // word in cycle m spends a credit given by cycle m - 3 with no such
+    // cycle from the credit to m - 3.
+    bus_cycle++;
+    if (!add_accept || !add_ready)
+      link_down = bus_cycle;
+    else if (add_credit)
+      credit_given.push_back(bus_cycle);
+    while (credit_given.size() > 0 && credit_given[0] <= link_down_seen[CREDIT_LATENCY - 1])
+      void'(credit_given.pop_front());
+    if (add_valid) begin
+      if (credit_given.size() == 0 || credit_given[0] > bus_cycle - CREDIT_LATENCY) begin
+        if (monitor_on)
+          fail($sformatf("add_valid with no credit given by %0d cycles before and kept since", CREDIT_LATENCY));
+      end else begin
+        void'(credit_given.pop_front());
+      end
+    end
+    for (int i = CREDIT_LATENCY - 1; i > 0; i--)
+      link_down_seen[i] = link_down_seen[i - 1];
+    link_down_seen[0] = link_down;
+
     if (monitor_on) begin
       if (core_held && (add_valid || add_ready))
         fail($sformatf("add_valid %0b add_ready %0b during core reset", add_valid, add_ready));
@@ -404,8 +442,8 @@ module frm_tb;
         accept_low_cycles++;
       else
         accept_low_cycles = 0;
-      if (add_valid && accept_low_cycles > 3)
-        fail("add_valid while add_accept has been low for over three cycles");
+      if (add_valid && accept_low_cycles > ACCEPT_LOW_WORDS)
+        fail($sformatf("add_valid in cycle %0d of add_accept low, over %0d", accept_low_cycles, ACCEPT_LOW_WORDS));
 
       if (add_valid) begin
         g = int'(add_chan);
@@ -430,7 +468,10 @@ module frm_tb;
     // Multiplexer: add_accept as the design sees it at this edge
     drain  = !drain_stop && random.chance(drain_percent);
     credit = mux.cycle(!add_accept, add_ready, add_valid && monitor_on, drain);
-    add_credit <= credit;
+
+    // A credit is withheld in the cycle that add_accept falls, so that none
+    // is driven with add_accept low
+    add_credit <= credit && !mux_reset;
     add_accept <= !mux_reset;
   end
 
