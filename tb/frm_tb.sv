@@ -319,6 +319,7 @@ module frm_tb;
       if (channel[g].payload.drop_cycle.size() > 0 || channel[g].payload.failed_searches > 0)
         fail($sformatf("channel %0d payload lost continuity that was never checked against CHAN_STS", g));
     collect_problems();
+    report_starts();
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -329,6 +330,348 @@ module frm_tb;
   always @(posedge core_clk)
     if (cycle % 4096 == 0)
       collect_problems();
+
+  // ==========================================================================
+  // Slip buffer start
+  // ==========================================================================
+
+  // The buffer is held at 84 bytes until its first read, so that read finds
+  // the 84 bytes last written. The bench places the read only within the
+  // byte times between the last all-ones information byte and the first
+  // with line data, and neither document gives the delay from the ingress
+  // pins to the buffer. Each first read therefore bounds that delay, and one
+  // delay must fit every first read of the run.
+  localparam int SLIP_KEPT     = 84;
+  localparam int BYTE_CYCLES   = 21;
+  localparam int LOG_BYTES     = 8192;
+  localparam int MATCH_LENGTH  = 128;
+  localparam int ONES_KEPT     = 8;
+  localparam int PULSE_TO_SOF  = 40;
+
+  // Two cycles for where a write falls against the read in its cycle
+  localparam int WINDOW_MARGIN = 2;
+  localparam longint NEVER     = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  localparam int ROLE_OTHER    = 0;
+  localparam int ROLE_CONTROL  = 1;
+  localparam int ROLE_INFO     = 2;
+  localparam int ROLE_S_BYTE   = 3;
+
+  // Line bytes as sent, with their cycles, the last LOG_BYTES of each channel
+  logic [7:0]   line_log [ALL_CHANNELS][LOG_BYTES];
+  longint       line_time [ALL_CHANNELS][LOG_BYTES];
+  longint       line_count [ALL_CHANNELS];
+
+  // Egress frames as they arrive, placed by the frame pulse that started them
+  longint       pulse_cycle [2];
+  bit           walk_open [ALL_CHANNELS];
+  int           walk_byte [ALL_CHANNELS];
+  longint       walk_pulse [ALL_CHANNELS];
+  logic [4:0]   walk_control [ALL_CHANNELS];
+
+  // Search for the first read after each restart of a channel
+  bit           start_open [ALL_CHANNELS];
+  longint       start_from [ALL_CHANNELS];
+  longint       start_floor [ALL_CHANNELS];
+  longint       start_slot [ALL_CHANNELS];
+  longint       ones_slot [ALL_CHANNELS][ONES_KEPT];
+  int           ones_bits [ALL_CHANNELS][ONES_KEPT];
+  int           ones_count [ALL_CHANNELS];
+  bit           start_bits [ALL_CHANNELS][MATCH_LENGTH];
+  int           start_count [ALL_CHANNELS];
+
+  // Delay that every first read so far allows
+  longint       delay_low;
+  longint       delay_high;
+  string        delay_low_from;
+  string        delay_high_from;
+  int           starts_checked;
+  int           starts_unclear;
+  bit           delay_failed;
+  bit           start_trace;
+
+  initial begin
+    start_trace    = $test$plusargs("start_trace");
+    pulse_cycle[0] = -FRAME_CYCLES;
+    pulse_cycle[1] = -2 * FRAME_CYCLES;
+    delay_low      = -NEVER;
+    delay_high     = NEVER;
+    starts_checked = 0;
+    starts_unclear = 0;
+    delay_failed   = 0;
+    for (int g = 0; g < ALL_CHANNELS; g++) begin
+      line_count[g]   = 0;
+      ones_count[g]   = 0;
+      start_count[g]  = 0;
+      walk_open[g]    = 0;
+      walk_byte[g]    = 0;
+      walk_pulse[g]   = 0;
+      walk_control[g] = '1;
+      start_open[g]   = 0;
+      start_from[g]   = 0;
+      start_floor[g]  = -1;
+      start_slot[g]   = 0;
+    end
+  end
+
+  function automatic void log_line_byte(int g, logic [7:0] value);
+    line_log[g][line_count[g] % LOG_BYTES]  = value;
+    line_time[g][line_count[g] % LOG_BYTES] = cycle;
+    line_count[g]++;
+  endfunction
+
+  function automatic longint line_kept(int g);
+    return line_count[g] > LOG_BYTES ? line_count[g] - LOG_BYTES : 0;
+  endfunction
+
+  function automatic bit line_bit(int g, longint index);
+    logic [7:0] value;
+    value = line_log[g][(index >> 3) % LOG_BYTES];
+    return value[7 - int'(index & 7)];
+  endfunction
+
+  // NEVER for a byte not sent yet
+  function automatic longint line_sent(int g, longint index);
+    if (index >= line_count[g])
+      return NEVER;
+    return line_time[g][index % LOG_BYTES];
+  endfunction
+
+  function automatic void open_start(int g);
+    start_open[g]   = 1;
+    start_from[g]   = line_count[g];
+    start_floor[g]  = -1;
+    walk_control[g] = '1;
+    ones_count[g]   = 0;
+    start_count[g]  = 0;
+  endfunction
+
+  function automatic void reset_search(int g);
+    ones_count[g]  = 0;
+    start_count[g] = 0;
+  endfunction
+
+  // Egress byte k of channel g leaves 21k + g cycles after its frame pulse,
+  // less a fixed offset that the delay absorbs
+  function automatic longint slot_of(int g, int k);
+    return walk_pulse[g] + longint'(BYTE_CYCLES * k + g % CHANNELS);
+  endfunction
+
+  function automatic int byte_role(int g, int k);
+    int index;
+    int column;
+    int row_byte;
+    int tail;
+    if (!channel[g].e3) begin
+      index  = (k - channel[g].demap.pointer + DS3_BYTES) % DS3_BYTES;
+      column = index % SPE_COLUMNS;
+      if (column == 0 || column == 29 || column == 58)
+        return ROLE_OTHER;
+      row_byte = column - 1 - (column > 29 ? 1 : 0) - (column > 58 ? 1 : 0);
+      tail     = 79;
+    end else begin
+      if (k % TUG3_COLUMNS == 0)
+        return ROLE_OTHER;
+      index  = ((k / TUG3_COLUMNS) * VC3_COLUMNS + k % TUG3_COLUMNS - 1 - channel[g].demap.pointer + VC3_BYTES) % VC3_BYTES;
+      column = index % VC3_COLUMNS;
+      if (column == 0)
+        return ROLE_OTHER;
+      row_byte = column - 1;
+      tail     = 61;
+    end
+    if (row_byte == 1)
+      return ROLE_CONTROL;
+    if (row_byte >= 2 && row_byte < tail)
+      return ROLE_INFO;
+    if (row_byte == tail)
+      return ROLE_S_BYTE;
+    return ROLE_OTHER;
+  endfunction
+
+  function automatic void walk_word(int g, bit sof, logic [31:0] data);
+    if (sof) begin
+      walk_open[g]  = 1;
+      walk_byte[g]  = 0;
+      walk_pulse[g] = (bus_cycle - pulse_cycle[0] >= PULSE_TO_SOF) ? pulse_cycle[0] : pulse_cycle[1];
+      if (start_open[g] && start_floor[g] < 0)
+        start_floor[g] = slot_of(g, 0);
+    end
+    if (!walk_open[g])
+      return;
+    for (int b = 0; b < 4; b++) begin
+      if (walk_byte[g] >= channel[g].frame_bytes()) begin
+        walk_open[g] = 0;
+        return;
+      end
+      walk_egress_byte(g, data[31 - 8 * b -: 8]);
+      walk_byte[g]++;
+    end
+  endfunction
+
+  function automatic void walk_egress_byte(int g, logic [7:0] value);
+    int  role;
+    int  count;
+    bit  ones;
+    role = byte_role(g, walk_byte[g]);
+    if (role == ROLE_CONTROL)
+      walk_control[g] = value[7:3];
+    if (!start_open[g] || start_floor[g] < 0 || (role != ROLE_INFO && role != ROLE_S_BYTE))
+      return;
+
+    // Information bits of the byte: eight, or IIIII and S when it carries data
+    count = (role == ROLE_INFO) ? 8 : (walk_control[g] == 5'b00000 ? 6 : 5);
+    ones  = 1;
+    for (int i = 0; i < count; i++)
+      if (!value[7 - i])
+        ones = 0;
+    if (start_count[g] == 0 && ones) begin
+      if (ones_count[g] == ONES_KEPT) begin
+        for (int i = 1; i < ONES_KEPT; i++) begin
+          ones_slot[g][i - 1] = ones_slot[g][i];
+          ones_bits[g][i - 1] = ones_bits[g][i];
+        end
+        ones_count[g]--;
+      end
+      ones_slot[g][ones_count[g]] = slot_of(g, walk_byte[g]);
+      ones_bits[g][ones_count[g]] = count;
+      ones_count[g]++;
+      return;
+    end
+    if (start_count[g] == 0)
+      start_slot[g] = slot_of(g, walk_byte[g]);
+    for (int i = 0; i < count && start_count[g] < MATCH_LENGTH; i++) begin
+      start_bits[g][start_count[g]] = value[7 - i];
+      start_count[g]++;
+    end
+    if (start_count[g] == MATCH_LENGTH)
+      judge_start(g);
+  endfunction
+
+  function automatic void judge_start(int g);
+    longint first;
+    longint last;
+    longint found;
+    longint begin_bit;
+    longint back_bits;
+    longint lower;
+    longint upper;
+    longint low;
+    longint high;
+    longint sent_last;
+    longint sent_next;
+    longint kept_from;
+    int     places;
+    int     fits;
+    int     size;
+    bit     same;
+    bit     ones;
+    string  where;
+
+    // Where the bits after AIS lie in the line sent since the restart
+    first   = 8 * (start_from[g] > line_kept(g) ? start_from[g] : line_kept(g));
+    last    = 8 * line_count[g] - MATCH_LENGTH;
+    places  = 0;
+    found   = 0;
+    for (longint p = first; p <= last && places < 2; p++) begin
+      same = 1;
+      for (int j = 0; j < MATCH_LENGTH && same; j++)
+        if (start_bits[g][j] != line_bit(g, p + j))
+          same = 0;
+      if (same) begin
+        places++;
+        found = p;
+      end
+    end
+
+    // Words framed before the restart match nothing after it, and the
+    // payload checker judges a stream that matches nowhere
+    if (places == 0) begin
+      reset_search(g);
+      return;
+    end
+    start_open[g] = 0;
+    if (places > 1) begin
+      starts_unclear++;
+      return;
+    end
+
+    // Reading starts at a whole byte, in the first information byte after
+    // the last all-ones one. Line bytes of all ones before the found bits
+    // leave that byte open, and every choice gives its own window.
+    size      = ones_count[g];
+    back_bits = 0;
+    fits      = 0;
+    low       = NEVER;
+    high      = -NEVER;
+    kept_from = 0;
+    for (int m = 0; m <= size; m++) begin
+      if (m > 0) begin
+        back_bits += ones_bits[g][size - m];
+        ones = (found - back_bits) >= 8 * line_kept(g);
+        for (longint b = found - back_bits; b < found - back_bits + ones_bits[g][size - m] && ones; b++)
+          if (!line_bit(g, b))
+            ones = 0;
+        if (!ones)
+          break;
+      end
+      begin_bit = found - back_bits;
+      if (begin_bit % 8 != 0 || begin_bit / 8 < start_from[g])
+        continue;
+      upper     = (m == 0) ? start_slot[g] : ones_slot[g][size - m];
+      lower     = (m < size) ? ones_slot[g][size - m - 1] : start_floor[g];
+      kept_from = begin_bit / 8;
+      sent_last = line_sent(g, kept_from + SLIP_KEPT - 1);
+      sent_next = line_sent(g, kept_from + SLIP_KEPT);
+      if (sent_last == NEVER) begin
+        fail($sformatf("channel %0d first read from line byte %0d, before byte %0d was sent: the buffer held fewer than %0d bytes",
+                       g, kept_from, kept_from + SLIP_KEPT - 1, SLIP_KEPT));
+        return;
+      end
+      fits++;
+      if (sent_next == NEVER) begin
+        if (-NEVER < low)
+          low = -NEVER;
+      end else if (lower - sent_next < low) begin
+        low = lower - sent_next;
+      end
+      if (upper - sent_last > high)
+        high = upper - sent_last;
+    end
+    if (fits == 0) begin
+      if (size == ONES_KEPT) begin
+        starts_unclear++;
+        return;
+      end
+      fail($sformatf("channel %0d information after AIS resumes at line bit %0d, not at the first bit of a line byte", g, found));
+      return;
+    end
+
+    starts_checked++;
+    where = $sformatf("channel %0d from line byte %0d, %0d to %0d", g, kept_from, low, high);
+    if (start_trace)
+      $display("first read: %s", where);
+    if (low > delay_low) begin
+      delay_low      = low;
+      delay_low_from = where;
+    end
+    if (high < delay_high) begin
+      delay_high      = high;
+      delay_high_from = where;
+    end
+    if (!delay_failed && delay_low >= delay_high + WINDOW_MARGIN) begin
+      delay_failed = 1;
+      fail($sformatf("no one write delay fits %0d bytes kept at every first read of the slip buffer: over %0d cycles (%s), under %0d (%s)",
+                     SLIP_KEPT, delay_low, delay_low_from, delay_high, delay_high_from));
+    end
+  endfunction
+
+  function automatic void report_starts();
+    if (starts_checked == 0)
+      $display("slip buffer first reads: none checked, %0d with more than one place in the line", starts_unclear);
+    else
+      $display("slip buffer first reads: %0d checked, %0d with more than one place in the line, write delay %0d to %0d cycles",
+               starts_checked, starts_unclear, delay_low, delay_high);
+  endfunction
 
   // ==========================================================================
   // Ingress lanes
@@ -353,6 +696,7 @@ module frm_tb;
   function automatic logic [7:0] send_byte(int g);
     logic [7:0] value;
     value = channel[g].next_byte(cycle);
+    log_line_byte(g, value);
     if (exact_frame[g] && frame_due[g] < 0)
       if (channel[g].e3_source.framed_bit >= 0 && channel[g].e3_source.framed_bit < channel[g].e3_source.stream_bit)
         frame_due[g] = cycle;
@@ -412,6 +756,10 @@ module frm_tb;
         bytes_at_pulse[frame_pulses] = total_bytes;
     end
     add_frame <= (frame_phase == 0);
+    if (frame_phase == 0) begin
+      pulse_cycle[1] = pulse_cycle[0];
+      pulse_cycle[0] = bus_cycle + 1;
+    end
 
     // Credit ledger. A low add_accept or add_ready clears the count, so a
     // word in cycle m spends a credit given by cycle m - 3 with no such
@@ -457,6 +805,7 @@ module frm_tb;
           if (!config_word[g][11] && cycle > config_time[g] + DISABLE_LATENCY)
             fail($sformatf("word for channel %0d, disabled since cycle %0d", g, config_time[g]));
           if (!lenient) begin
+            walk_word(g, add_sof, add_data);
             total_bytes -= channel[g].bytes_seen;
             channel[g].word(add_sof, add_data);
             total_bytes += channel[g].bytes_seen;
@@ -771,6 +1120,7 @@ module frm_tb;
     config_word[g] = {1'b1, mode_e3, 10'(pointer)};
     exact_frame[g] = 0;
     frame_due[g]   = -1;
+    open_start(g);
   endfunction
 
   task automatic set_channel(int g);
@@ -980,8 +1330,10 @@ module frm_tb;
   endtask
 
   function automatic void restart_all();
-    for (int g = 0; g < ALL_CHANNELS; g++)
+    for (int g = 0; g < ALL_CHANNELS; g++) begin
       channel[g].restart();
+      open_start(g);
+    end
   endfunction
 
   function automatic logic [47:0] all_mask();
