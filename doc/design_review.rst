@@ -193,8 +193,9 @@ reason for none, and the testbench run or sign-off check that covers it.
        is back to the first cycle with ``add_accept`` low and the cycle
        after, and no word of a frame is lost. The interface document
        and the integration notes keep their rule.
-     - ``test=addbus``, once it resets the multiplexer for one cycle
-       and stops draining after it
+     - not yet covered: ``test=addbus`` resets the multiplexer for 30
+       and 50 cycles, and a one-cycle reset with draining stopped after
+       it is still to be added to the testbench
    * - A2
      - The read stage is meant to keep every select net within one
        bank, but one register set, ``read_ptr[5:2]``, selects the row

@@ -188,9 +188,10 @@ module frm_tb;
   longint       slip_to [ALL_CHANNELS][$];
 
   // A credit given in cycle n carries a word in n + 3 at the earliest, and
-  // words read before add_accept fell leave up to two cycles after it
+  // add_valid can be high in the first cycle with add_accept low and the
+  // cycle after
   localparam int CREDIT_LATENCY   = 3;
-  localparam int ACCEPT_LOW_WORDS = 3;
+  localparam int ACCEPT_LOW_WORDS = 2;
 
   // Add bus and multiplexer
   bit           monitor_on;
