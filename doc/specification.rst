@@ -1257,15 +1257,25 @@ the runs.
        and other channels are undisturbed.
 
 In every run, an add-bus word of a channel more than 600 core cycles
-after the write that disabled it is an error. Every run prints
-``BENCH PASS`` as its last line on success. All runs together take
-under 40 s (about 30 s on one core, the pattern run 11 s of it).
+after the write that disabled it is an error. Every add-bus word must
+find a credit given three cycles before it or earlier and kept since,
+and ``add_valid`` may be high in at most the first two cycles with
+``add_accept`` low. Every run prints ``BENCH PASS`` as its last line on
+success. All runs together take under 40 s (about 30 s on one core, the
+pattern run 11 s of it).
 
-Two mutants of the slip buffer's centering survive (``head_byte`` and
-``discard`` in ``frm_slip``). Each only lengthens the buffer's delay
-before the mapper's first read, and the kept stream stays contiguous,
-so catching them needs a bound on the slip buffer's latency that the
-bench does not check. This is a listed weakness of the bench.
+At every first read of a slip buffer after a channel comes into frame,
+the buffer must hold the 84 line bytes last written (sections 3.10 and
+3.14). The bench places each first read in the line between the last
+all-ones byte and the first byte with line data, and requires one write
+delay, the same in every first read of a run, to fit all of them. This
+check caught the two mutants of the slip buffer's centering that used
+to survive (``head_byte`` and ``discard`` in ``frm_slip``). The
+specification gives no delay from the ingress pins to the buffer write,
+nor from ``add_frame`` to the egress slots, so the check proves that one
+delay fits, not its value. A kept count of 80 fails it, and one of 83
+does not. The six-cycle bound of interface section 3.1 is not checked
+for the same reason. Both are listed weaknesses of the bench.
 
 
 10. Sign-off plan
