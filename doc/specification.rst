@@ -44,7 +44,28 @@ frm_top    one (own logic)        13,000  26,000  two RM_IHPSG13_1P_64x64_c2_bm_
 ========== ====================== ======= ======= ===========================================
 
 The plan gives the chip about 81,000 cells (30,000 unique) and 14
-macros. Measured counts are kept in the run records. The following table
+macros. The following table gives the sizes as built against the plan,
+so that the plan's figures are corrected rather than padded or cut.
+Cell counts exclude buffers, ties and macros.
+
+=============================== ============== ============================== ==========
+Item                            Planned        As built                       Run
+=============================== ============== ============================== ==========
+frm_part cells                  17,000         17,870                         r06
+frm_top own cells               13,000         20,163, of them 6,278          r11
+                                               flip-flops
+frm_top own cell area           \-             451,500 um2 after synthesis,   r11
+                                               frm_ilv 265,000 of it
+chip cells                      81,000         91,643 (4 x 17,870 + 20,163)   r06, r11
+spine height                    330 um         520 um                         r07
+die                             2,900 x 2,250  2,926.56 x 2,472.12 um         r07
+=============================== ============== ============================== ==========
+
+The top's own logic is 55% over the plan because the interleaver holds
+its packing state and its 64-word FIFO in flip-flops (2,496 FIFO bits
+and 972 packing bits at nine channels), which the plan counted as a
+small unit. The spine and the die grew with it (section 5.4).
+Measured counts of each run are kept in the run records. The following table
 gives the units and where they sit.
 
 =========== ======== ======================================================
