@@ -66,7 +66,15 @@ The spare-cell map lists every spare cell of the top and of the four
 partition instances with its group, hierarchical instance name, cell,
 lower-left corner and orientation in the top, and the net on each input,
 for metal ECOs. Each partition instance's origin and orientation are
-read from the top's final database. The SPEF is the kit's nominal
+read from the top's final database. A metal-only change takes the
+nearest group's cells from the map, disconnects their inputs from the
+tie nets that the map names, connects them to the nets of the change,
+and routes only the changed nets on the routed database, so that the
+base layers stay as they are. The four partition instances share one
+layout, so a change to a partition's spares is made once in
+``frm_part`` and appears in all four instances; the map lists each
+instance's copy so that the change can be placed where all four have
+room. The SPEF is the kit's nominal
 extraction with every capacitance scaled for its corner (1.12 at slow,
 1.0 at typical and 0.88 at fast), as sign-off scales its own extraction.
 The extraction does not depend on the mode, so one file for each corner
