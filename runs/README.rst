@@ -2,11 +2,12 @@
 Dapaong-FRM runs
 =================
 
-Each run below decided something, and its record gives the tool lines, the
-diagnosis and what followed. Timing is at the slow corner
+Each run below decided something, and its record gives the tool lines,
+the diagnosis and what followed. Timing is at the slow corner
 (slow_1p08V_125C) in ``func`` unless a record says otherwise. The top's
-rows of r09 and r10 come from sessions of one corner (hold: the worse of the
-corners measured), because the flow's sessions of two corners misreport
+rows of r09 to r11 come from sessions of one corner (hold: the worse of
+the corners measured; r11's estimates with the top's fitted wire
+figures), because the flow's sessions of two corners misreport
 ``axi_clk``. Figures rest on the kit's SRAM Liberty, which is
 characterized at three corners.
 
@@ -45,6 +46,11 @@ r10      frm_top   global route       +0.260    0.000      -0.290  0         \- 
 r10      frm_top   detailed route     -1.360    -30.750    -0.200  0         0     \-
 r10      frm_top   repair (eco)       -1.870    -297.280   -0.110  0         0     \-
 r10      frm_top   final (eco2)       -1.910    -282.390   +0.060  0         0     772,036
+r11      frm_top   clock tree         -1.058    -2.264     +0.063  \-        \-    \-
+r11      frm_top   global route       +0.033    0.000      +0.055  0         \-    \-
+r11      frm_top   detailed route     +0.022    0.000      +0.067  0         0     \-
+r11      frm_top   repair (eco)       +0.296    0.000      +0.069  0         0     \-
+r11      frm_top   final (eco2)       +0.313    0.000      +0.034  0         0     751,506
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records
@@ -74,3 +80,7 @@ r10      frm_top   final (eco2)       -1.910    -282.390   +0.060  0         0  
   drop, the one-hot read pointer tried and reverted, the faults of the
   top's flow scripts fixed, and ``make signoff`` run in one clone with
   every sign-off run and own check.
+- ``r11_top_timing_closure.rst``: the add-bus read stage and its review,
+  the top's wire estimates fitted to its extraction, hold repaired at the
+  tree, the placement fields tried and removed, and ``make signoff`` in
+  a fresh clone with the top's sign-off run open only on its record.
