@@ -1,6 +1,6 @@
 # ============================================================================
 # image.tcl
-# Picture of a placed level
+# Picture of a placed or final level
 # ============================================================================
 
 read_db $::env(STAGE_INPUT)
@@ -11,5 +11,10 @@ gui::set_display_controls "Nets/Power"         visible true
 gui::set_display_controls "Nets/Ground"        visible true
 gui::set_display_controls "Misc/Scale bar"     visible true
 
-set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 900.0}] $::env(IMAGE_FILE)
+# 900 pixels high, or IMAGE_WIDTH pixels wide for the README's picture
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+} else {
+  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+  save_image -resolution [expr {$height / 900.0}] $::env(IMAGE_FILE)
+}
