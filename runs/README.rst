@@ -5,8 +5,8 @@ Dapaong-FRM runs
 Each run below decided something, and its record gives the tool lines,
 the diagnosis and what followed. Timing is at the slow corner
 (slow_1p08V_125C) in ``func`` unless a record says otherwise. The top's
-rows of r09 to r11 come from sessions of one corner (hold: the worse of
-the corners measured; r11's estimates with the top's fitted wire
+rows of r09 to r12 come from sessions of one corner (hold: the worse of
+the corners measured; r11's and r12's estimates with the top's fitted wire
 figures), because the flow's sessions of two corners misreport
 ``axi_clk``. Figures rest on the kit's SRAM Liberty, which is
 characterized at three corners.
@@ -51,6 +51,11 @@ r11      frm_top   global route       +0.033    0.000      +0.055  0         \- 
 r11      frm_top   detailed route     +0.022    0.000      +0.067  0         0     \-
 r11      frm_top   repair (eco)       +0.296    0.000      +0.069  0         0     \-
 r11      frm_top   final (eco2)       +0.313    0.000      +0.034  0         0     751,506
+r12      frm_top   clock tree         -1.054    -2.119     +0.063  \-        \-    \-
+r12      frm_top   global route       +0.022    0.000      +0.075  0         \-    \-
+r12      frm_top   detailed route     -0.400    -0.716     +0.058  0         0     \-
+r12      frm_top   repair (eco)       +0.328    0.000      +0.055  0         0     \-
+r12      frm_top   final (eco2)       +0.325    0.000      +0.041  0         0     752,691
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records
@@ -84,3 +89,6 @@ r11      frm_top   final (eco2)       +0.313    0.000      +0.034  0         0  
   the top's wire estimates fitted to its extraction, hold repaired at the
   tree, the placement fields tried and removed, and ``make signoff`` in
   a fresh clone with the top's sign-off run open only on its record.
+- ``r12_top_signoff.rst``: every south port buffer buf_8, which closed
+  flat timing, ``make signoff`` in a fresh clone with every own check
+  passing, the top's figures recorded, and its whole sign-off run.

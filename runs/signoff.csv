@@ -14,3 +14,20 @@ frm_part,setup_slack_ns,0.142023
 frm_part,synth_cells,19613
 frm_part,timed_endpoints,35789
 frm_part,wire_length_um,1.50209e+06
+frm_top,bench_acquisition_bits,16431
+frm_top,bench_channels_per_partition,9
+frm_top,bench_egress_load_pct,42.388
+frm_top,cell_area_um2,752691
+frm_top,core_area_um2,6.79879e+06
+frm_top,die_area_um2,7.23481e+06
+frm_top,egress_load_per_channel_pct,4.70978
+frm_top,excepted_endpoints,12664
+frm_top,exceptions,4
+frm_top,hold_slack_ns,0.040552
+frm_top,max_delays_ns,27.5188
+frm_top,period_ns,7.5188
+frm_top,power_mw,241.223
+frm_top,setup_slack_ns,0.325184
+frm_top,synth_cells,22290
+frm_top,timed_endpoints,59268
+frm_top,wire_length_um,3.19136e+06
