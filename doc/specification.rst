@@ -969,6 +969,17 @@ The scan and test pins are on the south edge, because the north channel
 could not take them as well. The south channel carries the add bus (44
 wires) and the test wiring (122 wires), 166 of 250 tracks.
 
+No cell stands in a channel, so every south port is driven or received
+by a port buffer in the spine at the channel's mouth, through about
+950 um of channel wire. Routed, that wire loads its driver with up to
+0.9 pF, so every south port buffer is a buf_8 (run r10 had buf_1 and
+buf_2, and missed capacitance at two add-bus pins and, in flat timing,
+setup on a scan input). The add-bus outputs' budget of 3.0 ns leaves
+7.5188 - 3.0 - 0.23 = 4.29 ns from the mean clock arrival to the pin at
+slow. In run r12 the worst add-bus output (``add_chan[1]``) had 3.489 ns
+to spare, so the output register, its port buffer and the channel wire
+took about 0.80 ns.
+
 The following table gives the planned contents of the spine from west
 to east. The counter macros are placed by the floorplan script, and the
 logic by the global placer. Fields that held the through-bus stages at
