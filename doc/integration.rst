@@ -311,17 +311,12 @@ setup slack that sign-off reports: -1.913 ns at the top in ``func`` and
 ==========================
 
 The partition is signed off on its own. The top is routed, filled and
-streamed with its four partition instances, and its sign-off run passes
-every check but the record of its figures (run r11). The following
-limits stand (signoff/pending gives each with its figure):
+streamed with its four partition instances, its sign-off run passes
+every check, and whole-chip flat timing is met in every mode at slow
+and fast (run r12). The following limits stand:
 
-- Whole-chip flat timing misses setup by 0.062 ns at the slow corner in
-  ``func`` and ``mbist`` on one scan-data path from ``scan_in[37]`` into
-  ``u_part3``, which the top's own timing reads against the partition's
-  view and finds met (r11). The south input port buffers are larger
-  from commit 8efdd59 on.
 - Static IR drop at the top is within its 1% share (0.963% on the worse
-  rail, r11), with little room left.
+  rail, r12), with little room left.
 - No capture mode is constrained and no test patterns are delivered.
   Only the shift is timed and simulated.
 
@@ -335,15 +330,15 @@ The following table gives what was run on each hand-off view.
      - Checks run
    * - Filled, merged top GDS
      - sign-off DRC, LVS, antennas and density on the GDS; the project's
-       TopMetal2 spacing check (r11)
+       TopMetal2 spacing check (r12)
    * - Netlists
      - sign-off equivalence against the RTL (scan_en at 0), gate-level
        bench runs, the four-state reset check, the scan shift through
-       every chain, and memory BIST of all 14 macros (r11); the netlists
+       every chain, and memory BIST of all 14 macros (r12); the netlists
        without physical cells were linked and timed only
    * - LEF abstracts and Liberty views
      - the top's sign-off timing reads the partition's views; flat timing
-       of both netlists with SPEF checks them (r11). The top's own views
+       of both netlists with SPEF checks them (r12). The top's own views
        were not read by another tool.
    * - SPEF
      - read by sign-off's and the flat check's timing at slow and fast;
@@ -352,4 +347,5 @@ The following table gives what was run on each hand-off view.
      - read by sign-off in every mode at every corner
    * - Spare-cell map
      - matched against the top's database and the merged GDS when the
-       folder was first built on r10's results; not used for an ECO
+       folder was first built on r10's results; built again from r12's
+       in 12 s; not used for an ECO
