@@ -115,3 +115,17 @@ standard-cell area                       772,036 um2      751,506 um2      752,6
 wire length                              \-               3.188 m          3.191 m
 power at full load                       241.80 mW        241.17 mW        241.22 mW
 ======================================== ================ ================ ================
+
+4. Whole run with the recorded figures
+======================================
+
+With the top's row in runs/signoff.csv and signoff/pending empty (the
+files as committed after this run), a third whole sign-off run of the
+top on the same build gave::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS frm_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its bench was that of commit 8efdd59. What is still missing for the
+design to be signed off is one ``make signoff`` from an empty build
+folder that gives SIGNOFF PASS at both levels in one invocation.

@@ -14,10 +14,12 @@ the 72-bit through bus and the memory BIST controller.
 
 ![frm_top final layout, run r12](runs/images/r12_top_final.png)
 
-The partition is signed off: its whole `signoff run` gives SIGNOFF PASS
-(r06, and again in r09 to r12 on the same RTL and scripts). The top
-passed every check of its sign-off run in r12, but that run's verdict
-was not yet SIGNOFF PASS, so **the top is not signed off**. In run r12
+Both levels pass their whole sign-off runs on run r12's build: the
+partition gives SIGNOFF PASS (r06, and again in r09 to r12 on the same
+RTL and scripts) and the top gives SIGNOFF PASS (31 passed, r12, with
+its recorded figures). The design is **not yet signed off by the
+project's own definition**, because `make signoff` has not given SIGNOFF
+PASS at both levels in one invocation from an empty build folder. In run r12
 `make signoff` ran once in a fresh clone of commit 8efdd59 whose build
 folder held the r10 partition, which its first step found up to date.
 It rebuilt the top from synthesis to its merged, filled GDS and views,
@@ -25,9 +27,9 @@ ran both sign-off runs and every own check, and every own check passed.
 The top's run passed 30 checks and was left OPEN on `record`, which
 needs the top's row in runs/signoff.csv. A second run of the top with
 `--record` on the same build wrote that row, passing the same 30 checks
-and failing `record` only on the pending row that asked for it. The row
-is committed and signoff/pending is empty; the whole run that follows
-is given under Status. The RTL is that of commit e25ef43 except the
+and failing `record` only on the pending row that asked for it. With the row
+committed and signoff/pending empty, a third whole run of the top on the
+same build gave SIGNOFF PASS. The RTL is that of commit e25ef43 except the
 interleaver, whose FIFO read gained a register stage after r10
 (specification sections 4.1 and 10.1, design review rows A1 to A3); the
 partition's RTL is unchanged. Figures below name the run that made
@@ -75,7 +77,7 @@ measured results.
 | Mutants and coverage | in CI, both levels above their bars |
 | Four-state reset check, scan shift, memory BIST on the final netlists | pass (r12) |
 | Partition | routed, filled, streamed, views written; SIGNOFF PASS (r06, r09 to r12) |
-| Top | routed, repaired in two rounds, filled, merged GDS streamed, views written; every sign-off check passed, the figures recorded (r12) |
+| Top | routed, repaired in two rounds, filled, merged GDS streamed, views written; SIGNOFF PASS (31 passed) on r12's build after its figures were recorded |
 | Flat timing, TM2.bR, spares, decap checks | each seen to fail on a bad input; all pass (r12) |
 | `make signoff` | run once in a fresh clone (r12) whose build folder held the r10 partition; the table of steps is in runs/r12_top_signoff.rst. Not yet run from an empty build folder at both levels in one invocation |
 | `make handoff` | builds the hand-off folder from r12's results in 12 s (doc/integration.rst section 1); release 1.0 is not made |
