@@ -37,6 +37,15 @@ them. Commits after 8efdd59 change documents, the bench, the picture
 script and the records; the bench changes ran in the top's sign-off
 groups in CI, not in r12.
 
+Still open: `make signoff` from an empty build folder at both levels in
+one invocation; the top's flow still renames OpenROAD's `repair_timing`
+to keep the core_clk and axi_clk crossings out of repair in sessions of
+two corners (runs/r11_top_timing_closure.rst, section 7); and release
+1.0 (`signoff run --release` at both levels and the release notes).
+Closed in this state: the top's setup, slew and capacitance, antenna,
+DRC, decap and flat-timing misses of r10, memory BIST on the final
+netlists and the hand-off folder.
+
 ## Targets
 
 The following table gives the specification's targets against the
