@@ -193,9 +193,16 @@ reason for none, and the testbench run or sign-off check that covers it.
        is back to the first cycle with ``add_accept`` low and the cycle
        after, and no word of a frame is lost. The interface document
        and the integration notes keep their rule.
-     - not yet covered: ``test=addbus`` resets the multiplexer for 30
-       and 50 cycles, and a one-cycle reset with draining stopped after
-       it is still to be added to the testbench
+     - ``test=addbus`` resets the multiplexer for one and for two
+       cycles while a word leaves in every cycle, then stops draining
+       for 60 cycles. The testbench's multiplexer must fill its 16
+       places without an overrun, and the payload comparison must pass
+       afterwards. With the put-back disabled, the one-cycle reset fails
+       with one overrun, and the 30- and 50-cycle resets with a word in
+       the third cycle of ``add_accept`` low. The two-cycle reset
+       passes, because the testbench's multiplexer takes the word of the
+       first cycle with ``add_accept`` high before it counts its free
+       places.
    * - A2
      - The read stage is meant to keep every select net within one
        bank, but one register set, ``read_ptr[5:2]``, selects the row

@@ -819,6 +819,10 @@ module frm_tb;
     drain  = !drain_stop && random.chance(drain_percent);
     credit = mux.cycle(!add_accept, add_ready, add_valid && monitor_on, drain);
 
+    // Overrun reported in its own cycle
+    if (mux.overruns > 0)
+      collect_problems();
+
     // A credit is withheld in the cycle that add_accept falls, so that none
     // is driven with add_accept low
     add_credit <= credit && !mux_reset;
@@ -2004,6 +2008,8 @@ module frm_tb;
     logic [31:0] data;
     bit          framed;
     longint      start;
+    longint      words;
+    int          quiet;
 
     power_on();
     mask = lanes_mask(5);
@@ -2021,6 +2027,42 @@ module frm_tb;
       wait_cycles(30 + 20 * n);
       mux_reset = 0;
     end
+
+    // Multiplexer alone for one and two cycles while a word leaves in every
+    // cycle. An idle add bus means an empty FIFO. The 20 channels complete
+    // a word each every 84 cycles, and 252 cycles of stopped draining then
+    // leave about 44 words in the FIFO besides the 16 in the multiplexer.
+    // Draining stops again as the reset ends. Every word sent on the
+    // restart credits must then find a free place, also the one read in
+    // the cycle in which add_accept fell.
+    for (int length = 1; length <= 2; length++) begin
+      start = cycle;
+      quiet = 0;
+      words = mux.received;
+      while (quiet < 20 && cycle - start < 2000) begin
+        wait_cycles(1);
+        quiet = (mux.received == words) ? quiet + 1 : 0;
+        words = mux.received;
+      end
+      if (quiet < 20)
+        fail("the add bus never stayed idle for 20 cycles");
+      drain_stop = 1;
+      wait_cycles(252);
+      drain_stop    = 0;
+      drain_percent = 100;
+      wait_cycles(10);
+      mux_reset = 1;
+      wait_cycles(length);
+      mux_reset  = 0;
+      drain_stop = 1;
+      wait_cycles(60);
+      if (mux.occupancy < MUX_DEPTH)
+        fail($sformatf("multiplexer buffer holds %0d words after a %0d-cycle reset, below its %0d places",
+                       mux.occupancy, length, MUX_DEPTH));
+      drain_stop    = 0;
+      drain_percent = 90;
+    end
+    wait_compared(mask, 1500, 40000);
 
     // Slow and stopped draining
     drain_percent = 30;
