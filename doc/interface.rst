@@ -274,8 +274,9 @@ clear and initialization after memory BIST. ``add_accept`` is driven by
 the multiplexer and must be low while the multiplexer is in reset.
 Because the inputs are registered, ``add_valid`` can still be high in
 the first cycle with ``add_accept`` low and in the cycle after. The
-multiplexer is then in reset and ignores them, and those words are
-lost with the rest of its buffer. A word is read from the FIFO one
+multiplexer must ignore them, also after a reset of one cycle, when it
+is already out of reset in the second of those cycles, and those words
+are lost with the rest of its buffer. A word is read from the FIFO one
 cycle before it leaves. A word read in the cycle in which ``add_accept``
 first goes low stays in the FIFO and is sent after the restart. A word
 read in the last cycle before CORE_READY falls is dropped with the

@@ -1267,8 +1267,9 @@ the runs.
        BIST_DONE must come 2,500 to 3,300 core cycles after the start,
        also when a second start meets a busy run.
    * - ``test=addbus``
-     - The multiplexer model resets alone and the core resets alone in
-       mid-traffic. No overrun, no lost or duplicated word apart from
+     - The multiplexer model resets alone in mid-traffic for 30 and 50
+       cycles, and for one and two cycles with draining stopped after
+       the reset, and the core resets alone in mid-traffic. No overrun, no lost or duplicated word apart from
        those the reset itself discards, and no deadlock. Frame starts,
        last-word bytes and bit order are checked.
    * - ``test=axi``

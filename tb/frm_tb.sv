@@ -208,7 +208,6 @@ module frm_tb;
   int           frame_phase;
   int           frame_pulses;
   longint       bytes_at_pulse [64];
-  longint       words_after_accept_low;
   int           accept_low_cycles;
 
   // Credits that the interleaver may still hold, by the cycle in which each
@@ -272,7 +271,6 @@ module frm_tb;
     total_bytes            = 0;
     frame_phase            = 0;
     frame_pulses           = 0;
-    words_after_accept_low = 0;
     accept_low_cycles      = 0;
     bus_cycle              = 0;
     link_down              = 0;
