@@ -310,15 +310,23 @@ setup slack that sign-off reports: -1.913 ns at the top in ``func`` and
 6. Status and known limits
 ==========================
 
-The partition is signed off on its own. The top is routed, filled and
-streamed with its four partition instances, its sign-off run passes
-every check, and whole-chip flat timing is met in every mode at slow
-and fast (run r12). The following limits stand:
+Both levels are signed off in release 1.0 (run r13): one ``make
+signoff`` from an empty build folder gave SIGNOFF PASS for ``frm_part``
+and ``frm_top``, every own check passed, whole-chip flat timing is met
+in every mode at slow and fast, and ``signoff run --release`` passed at
+both levels. The release notes give the open items. The following limits
+stand:
 
 - Static IR drop at the top is within its 1% share (0.963% on the worse
-  rail, r12), with little room left.
+  rail, r13), with little room left.
 - No capture mode is constrained and no test patterns are delivered.
   Only the shift is timed and simulated.
+- Sixteen top-level buffers fed by partition outputs have no antenna
+  diode on their input nets. Sign-off's antenna and DRC checks pass, but
+  a stricter reading of the kit's antenna deck, which credits no driver
+  or diode that only a higher metal joins, gives them cumulative ratios
+  of 212 to 1,131 against 200 (r13). A chip-level antenna check of
+  the merged GDS will show them if it reads the deck that way.
 
 The following table gives what was run on each hand-off view.
 
@@ -330,15 +338,16 @@ The following table gives what was run on each hand-off view.
      - Checks run
    * - Filled, merged top GDS
      - sign-off DRC, LVS, antennas and density on the GDS; the project's
-       TopMetal2 spacing check (r12)
+       TopMetal2 spacing check (r13); the kit's antenna deck and a
+       stricter reading of it (r13)
    * - Netlists
      - sign-off equivalence against the RTL (scan_en at 0), gate-level
        bench runs, the four-state reset check, the scan shift through
-       every chain, and memory BIST of all 14 macros (r12); the netlists
+       every chain, and memory BIST of all 14 macros (r13); the netlists
        without physical cells were linked and timed only
    * - LEF abstracts and Liberty views
      - the top's sign-off timing reads the partition's views; flat timing
-       of both netlists with SPEF checks them (r12). The top's own views
+       of both netlists with SPEF checks them (r13). The top's own views
        were not read by another tool.
    * - SPEF
      - read by sign-off's and the flat check's timing at slow and fast;
@@ -347,5 +356,5 @@ The following table gives what was run on each hand-off view.
      - read by sign-off in every mode at every corner
    * - Spare-cell map
      - matched against the top's database and the merged GDS when the
-       folder was first built on r10's results; built again from r12's
-       in 12 s; not used for an ECO
+       folder was first built on r10's results; built again from r13's
+       in 10 s; not used for an ECO

@@ -56,6 +56,8 @@ r12      frm_top   global route       +0.022    0.000      +0.075  0         \- 
 r12      frm_top   detailed route     -0.400    -0.716     +0.058  0         0     \-
 r12      frm_top   repair (eco)       +0.328    0.000      +0.055  0         0     \-
 r12      frm_top   final (eco2)       +0.325    0.000      +0.041  0         0     752,691
+r13      frm_part  sign-off (release) +0.142    0.000      +0.083  0         0     452,816
+r13      frm_top   sign-off (release) +0.325    0.000      +0.041  0         0     752,691
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records
@@ -92,3 +94,7 @@ r12      frm_top   final (eco2)       +0.325    0.000      +0.041  0         0  
 - ``r12_top_signoff.rst``: every south port buffer buf_8, which closed
   flat timing, ``make signoff`` in a fresh clone with every own check
   passing, the top's figures recorded, and its whole sign-off run.
+- ``r13_release.rst``: release 1.0, ``make signoff`` at commit 2a5090c
+  from an empty build folder with SIGNOFF PASS at both levels, the
+  hand-off folder, ``signoff run --release`` at both levels, and the
+  kit's antenna deck and a stricter reading of it on the top's GDS.

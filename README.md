@@ -12,88 +12,79 @@ with stuff control from the buffer fill. The top holds the AXI4-Lite
 register file, the error counters, the credit-based add-bus interleaver,
 the 72-bit through bus and the memory BIST controller.
 
-![frm_top final layout, run r12](runs/images/r12_top_final.png)
+![frm_top final layout, runs r12 and r13](runs/images/r12_top_final.png)
 
-Both levels pass their whole sign-off runs on run r12's build: the
-partition gives SIGNOFF PASS (r06, and again in r09 to r12 on the same
-RTL and scripts) and the top gives SIGNOFF PASS (31 passed, r12, with
-its recorded figures). The design is **not yet signed off by the
-project's own definition**, because `make signoff` has not given SIGNOFF
-PASS at both levels in one invocation from an empty build folder. In run r12
-`make signoff` ran once in a fresh clone of commit 8efdd59 whose build
-folder held the r10 partition, which its first step found up to date.
-It rebuilt the top from synthesis to its merged, filled GDS and views,
-ran both sign-off runs and every own check, and every own check passed.
-The top's run passed 30 checks and was left OPEN on `record`, which
-needs the top's row in runs/signoff.csv. A second run of the top with
-`--record` on the same build wrote that row, passing the same 30 checks
-and failing `record` only on the pending row that asked for it. With the row
-committed and signoff/pending empty, a third whole run of the top on the
-same build gave SIGNOFF PASS. The RTL is that of commit e25ef43 except the
-interleaver, whose FIFO read gained a register stage after r10
-(specification sections 4.1 and 10.1, design review rows A1 to A3); the
-partition's RTL is unchanged. Figures below name the run that made
-them. Commits after 8efdd59 change documents, the bench, the picture
-script and the records; the bench changes ran in the top's sign-off
-groups in CI, not in r12.
+## Release 1.0
 
-Still open: `make signoff` from an empty build folder at both levels in
-one invocation; the top's flow still renames OpenROAD's `repair_timing`
-to keep the core_clk and axi_clk crossings out of repair in sessions of
-two corners (runs/r11_top_timing_closure.rst, section 7); and release
-1.0 (`signoff run --release` at both levels and the release notes).
-Closed in this state: the top's setup, slew and capacitance, antenna,
-DRC, decap and flat-timing misses of r10, memory BIST on the final
-netlists and the hand-off folder.
+Release 1.0 is built from commit 2a5090c, and both levels are signed
+off. In run r13 one `make signoff` in a fresh clone of that commit, from
+an empty build folder, rebuilt both levels from synthesis to their GDS
+and views. It gave SIGNOFF PASS for `frm_part` (30 passed) and `frm_top`
+(31 passed), and every check of the project's own passed. `make
+handoff` then built the hand-off folder from that build, and `signoff
+run --release` gave SIGNOFF PASS at both levels. The run repeated r12's
+layout exactly (the same final netlists and top DEF), so the picture
+above is that of both runs. doc/release.rst gives the hand-off's
+contents, the open items and how to rebuild, and runs/r13_release.rst
+records the run.
+
+One weakness stands that sign-off does not see. A stricter reading of
+the kit's antenna deck, which gives no credit to a driver or diode that
+only a higher metal joins, marks 16 gates of the top (11 over a ratio
+of 220, the worst at 1,131, against the rule's 200) in r13's GDS. Each
+is a hold or repair buffer whose input net is driven by a partition
+output, and none of those nets has a diode, because the top's flow puts
+diodes only on the nets that enter a partition. Sign-off's antenna and
+DRC checks pass on the same GDS. The repair is a diode beside every top
+gate that a partition drives, placed in the last routed repair round
+(doc/release.rst, section 4). It is not in release 1.0.
 
 ## Targets
 
 The following table gives the specification's targets against the
-measured results.
+measured results of the release run r13, unless a row names an earlier
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, partition | 7.5188 ns, no negative slack | setup +0.142 ns, hold +0.083 ns (fast), every mode | r06, r12 sign-off |
-| Core clock at slow, top | 7.5188 ns, no negative slack | setup +0.325 ns in func and mbist; hold +0.041 ns at fast | r12 sign-off |
-| Flat timing of the whole chip | no negative slack | setup +0.026 ns, hold +0.041 ns (fast), every mode at slow and fast | r12 |
-| Partition cells (no buffers, ties) | 17,000 planned, 34,000 ceiling | 17,870 (synthesized 19,613 with buffers) | r04, r06 |
-| Top own cells (no buffers, ties) | 13,000 planned, 26,000 ceiling | 20,163 (22,290 with buffers) | r12 |
-| Partition utilization, aspect | 52%, 1.5:1 | 52.25% placed, 58.61% final; 1.500 | r04, r06 |
-| Channels between partitions | at most 60 um | 60.00 um | r04, r12 |
+| Core clock at slow, 1.08 V, 125 C, partition | 7.5188 ns, no negative slack | setup +0.142 ns, hold +0.083 ns (fast), every mode | r13 sign-off |
+| Core clock at slow, top | 7.5188 ns, no negative slack | setup +0.325 ns in func and mbist; hold +0.041 ns at fast | r13 sign-off |
+| Flat timing of the whole chip | no negative slack | setup +0.026 ns, hold +0.041 ns (fast), every mode at slow and fast | r13 |
+| Partition cells (no buffers, ties) | 17,000 planned, 34,000 ceiling | 17,867 (synthesized 19,613 with buffers) | r13 sign-off |
+| Top own cells (no buffers, ties) | 13,000 planned, 26,000 ceiling | 20,163 (22,290 with buffers) | r13 sign-off |
+| Partition utilization, aspect | 52%, 1.5:1 | 52.25% placed, 58.61% final; 1.500 | r04, r13 |
+| Channels between partitions | at most 60 um | 60.00 um | r04, r13 |
 | Scan chains | about 500 flip-flops at most | partition 318 to 319, top 459 or 460, thru chain 146 | r04, r07 |
-| Egress load, all channels DS3 | at most 60%, 4.65 to 5.0% a channel | 42.388%, 4.71% a channel | bench, workload |
-| Mean DS3 acquisition | under 24,280 bits | 16,431 bits | bench, acquire |
+| Egress load, all channels DS3 | at most 60%, 4.65 to 5.0% a channel | 42.388%, 4.71% a channel | r13 sign-off (bench, workload) |
+| Mean DS3 acquisition | under 24,280 bits | 16,431 bits | r13 sign-off (bench, acquire) |
 | Repeating payload 0xFFFF0000 | frames within 1,060,000 bits | 918,544 to 1,004,224 bits | bench, pattern |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 90%, 95% with the bench's slip first-read check; 86.7%, 95% in r12's run, whose bench predates it | bench at commit e656484, r12 sign-off |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 93.3%, 80% | r12 sign-off |
-| Coverage, lines and branches | 90% each | partition 99.15%, 98.74%; top 98.64%, 97.42% | r12 sign-off |
-| Static IR drop at full load | 0.6% partition, 1.0% top | partition 0.287% (VDD), 0.082% (VSS); top 0.963% (worst rail) | r06, r12 sign-off |
-| Spare cells | 1.5% of cell area, every flop within 150 um | partition 2.06%, 123.6 um; top 1.54%, 122.2 um | r08, r12 |
-| Decap | 60% of the row space left after routing | partition 75.2%; top 72.3% | r08, r12 |
-| DRC, LVS, antennas | clean | clean at both levels | r06, r12 sign-off |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | none under 5 um over 50 um in the top's final GDS (305 lines wider than 5 um) | r12 |
-| Slew, capacitance, fanout | the kit's limits | met at both levels | r06, r12 sign-off |
-| Memory BIST on the final netlists | all 14 macros pass | 14 of 14 from a random state and from reset; a stuck bit in one macro fails that macro alone | r12 |
-| Power, full load | | partition 49.27 mW; whole chip 241.22 mW | r06, r12 sign-off |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 90%, 95% | r13 sign-off |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 93.3%, 85% | r13 sign-off |
+| Coverage, lines and branches | 90% each | partition 99.15%, 98.74%; top 98.64%, 97.42% | r13 sign-off |
+| Static IR drop at full load | 0.6% partition, 1.0% top | partition 0.287%; top 0.963% (worst rail) | r13 sign-off |
+| Spare cells | 1.5% of cell area, every flop within 150 um | partition 2.06%, 123.6 um; top 1.54%, 122.2 um | r13 |
+| Decap | 60% of the row space left after routing | partition 75.2%; top 72.3% | r13 |
+| DRC, LVS, antennas | clean | clean at both levels in sign-off; 16 top gates marked by the stricter antenna reading above | r13 sign-off, r13 probe |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | none under 5 um over 50 um in the top's final GDS (305 lines wider than 5 um) | r13 |
+| Slew, capacitance, fanout | the kit's limits | met at both levels | r13 sign-off |
+| Memory BIST on the final netlists | all 14 macros pass | 14 of 14 from a random state and from reset; a stuck bit in one macro fails that macro alone | r13, r12 (stuck bit) |
+| Power, full load | | partition 49.27 mW; whole chip 241.22 mW | r13 sign-off |
 
 ## Status
 
 | Item | State |
 |---|---|
-| Specification, interface, design review, integration notes | written (doc/); the add-bus read stage reviewed (rows A1 to A3) |
+| Release 1.0 | commit 2a5090c, run r13: `make signoff` from an empty build folder, SIGNOFF PASS at both levels, every own check passed; `make handoff`; `signoff run --release` SIGNOFF PASS at both levels |
+| Specification, interface, design review, integration notes, release notes | written (doc/) |
 | RTL | partition frozen at commit e25ef43; the top's interleaver changed after r10 (read stage, specification section 10.1) |
-| Testbench, 12 runs | all pass on the RTL and on the netlists, about 30 s of simulation |
+| Testbench, 12 runs | all pass on the RTL and on the netlists, about 30 s of simulation; the one- and two-cycle multiplexer resets in `test=addbus` came after the release commit (commits 02398cf and 1b04356) and ran in CI, not in r13 |
 | Mutants and coverage | in CI, both levels above their bars |
-| Four-state reset check, scan shift, memory BIST on the final netlists | pass (r12) |
-| Partition | routed, filled, streamed, views written; SIGNOFF PASS (r06, r09 to r12) |
-| Top | routed, repaired in two rounds, filled, merged GDS streamed, views written; SIGNOFF PASS (31 passed) on r12's build after its figures were recorded |
-| Flat timing, TM2.bR, spares, decap checks | each seen to fail on a bad input; all pass (r12) |
-| `make signoff` | run once in a fresh clone (r12) whose build folder held the r10 partition; the table of steps is in runs/r12_top_signoff.rst. Not yet run from an empty build folder at both levels in one invocation |
-| `make handoff` | builds the hand-off folder from r12's results in 12 s (doc/integration.rst section 1); release 1.0 is not made |
+| Four-state reset check, scan shift, memory BIST on the final netlists | pass (r13) |
+| Open | the stricter antenna reading above; the top's flow still renames OpenROAD's `repair_timing` to keep the core_clk and axi_clk crossings out of repair in sessions of two corners (runs/r11_top_timing_closure.rst, section 7); the rest is listed in doc/release.rst, section 4 |
 
-signoff/pending is empty. The SDCs set no
-clock-path slew limit, so the project's own clock-slew check has nothing
-to judge. Sign-off's own clock checks pass at both levels.
+signoff/pending is empty. The SDCs set no clock-path slew limit, so the
+project's own clock-slew check has nothing to judge. Sign-off's own
+clock checks pass at both levels.
 
 ## Use
 
@@ -121,7 +112,8 @@ and calls it.
 | `make bist-netlist test-bist-netlist` | memory BIST on the final netlists from a random state and from reset, and the same with one macro's bit stuck |
 | `make test-checks` | each of those checks run on its bad input |
 | `make bench mutants coverage` | the bench's runs, mutants and coverage through `signoff` |
-| `make signoff` | both levels rebuilt to GDS, both sign-off runs whole, then every own check |
+| `make signoff` | both levels rebuilt to GDS, both sign-off runs whole, then every own check (about three and a half hours on eight threads, r13) |
 
 Documents: doc/specification.rst (the plan), doc/interface.rst,
-doc/integration.rst, doc/design_review.rst. Runs: runs/README.rst.
+doc/integration.rst, doc/design_review.rst, doc/release.rst. Runs:
+runs/README.rst.
