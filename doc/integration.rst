@@ -326,7 +326,9 @@ stand:
   a stricter reading of the kit's antenna deck, which credits no driver
   or diode that only a higher metal joins, gives them cumulative ratios
   of 212 to 1,131 against 200 (r13). A chip-level antenna check of
-  the merged GDS will show them if it reads the deck that way.
+  the merged GDS will show them if it reads the deck that way. The flow
+  after release 1.0 sets a diode beside each of those gates, which
+  cleared them in run r14.
 
 The following table gives what was run on each hand-off view.
 

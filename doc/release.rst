@@ -109,7 +109,9 @@ target, and the first item is a weakness that it does not judge.
   of 212 to 1,131 against 200 (11 over 220). The repair is a diode
   beside each top gate that a partition output feeds, set in the last
   routed repair round before its incremental route, and then the same
-  reading of the deck on the new GDS.
+  reading of the deck on the new GDS. The flow after the release makes
+  that repair, and run r14 found no marker with it, but it is not in
+  release 1.0.
 - The top's flow keeps the hold crossings between ``core_clk`` and
   ``axi_clk`` out of OpenROAD's repair in the stages that load both
   corners, by a wrapper round ``repair_timing`` in its clock-tree,

@@ -58,6 +58,7 @@ r12      frm_top   repair (eco)       +0.328    0.000      +0.055  0         0  
 r12      frm_top   final (eco2)       +0.325    0.000      +0.041  0         0     752,691
 r13      frm_part  sign-off (release) +0.142    0.000      +0.083  0         0     452,816
 r13      frm_top   sign-off (release) +0.325    0.000      +0.041  0         0     752,691
+r14      frm_top   sign-off           +0.341    0.000      +0.044  0         0     753,949
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records
@@ -98,3 +99,7 @@ r13      frm_top   sign-off (release) +0.325    0.000      +0.041  0         0  
   from an empty build folder with SIGNOFF PASS at both levels, the
   hand-off folder, ``signoff run --release`` at both levels, and the
   kit's antenna deck and a stricter reading of it on the top's GDS.
+- ``r14_output_diodes.rst``: a diode beside each top gate that a
+  partition output feeds, set in the last repair round, which cleared
+  the stricter antenna reading of r13's GDS, with the top's sign-off run
+  on the redone build.

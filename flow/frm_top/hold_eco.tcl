@@ -123,6 +123,56 @@ foreach mode {func shift} {
   report_fast repair
 }
 
+# ============================================================================
+# Diodes behind partition outputs
+# ============================================================================
+
+# Inside the partition an output's driver may reach its pin only through
+# Metal5, so while the top's lower metals are made, a gate that the output
+# feeds sees the whole top wire with no drain joined.  The partition's
+# abstract has no antenna figures, so the antenna repair cannot see this
+# (cumulative ratios up to 1,131 against 200 in r13's GDS).  Each top gate
+# that a partition output feeds gets a diode beside it, unless its net has
+# one.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set fed_gates    {}
+foreach part [$block getInsts] {
+  if {[[$part getMaster] getName] ne "frm_part"} {
+    continue
+  }
+  foreach iterm [$part getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set gates     {}
+    set protected 0
+    foreach sink [$net getITerms] {
+      set master [[$sink getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master getName] eq "sg13g2_antennanp"} {
+        set protected 1
+      } elseif {[$sink isInputSignal]} {
+        lappend gates [$sink getInst]
+      }
+    }
+    if {$protected} {
+      continue
+    }
+    foreach gate $gates {
+      set diode [odb::dbInst_create $block $diode_master output_diode_[llength $fed_gates]]
+      [$diode findITerm A] connect $net
+      $diode setLocation {*}[$gate getLocation]
+      $diode setPlacementStatus PLACED
+      lappend fed_gates $gate
+    }
+  }
+}
+clear_decap_beside $fed_gates
+puts "Diodes behind partition outputs: [llength $fed_gates]"
+
 # Only new cells move, into the row space that decap left
 set locked {}
 foreach inst [$block getInsts] {

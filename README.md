@@ -35,9 +35,15 @@ of 220, the worst at 1,131, against the rule's 200) in r13's GDS. Each
 is a hold or repair buffer whose input net is driven by a partition
 output, and none of those nets has a diode, because the top's flow puts
 diodes only on the nets that enter a partition. Sign-off's antenna and
-DRC checks pass on the same GDS. The repair is a diode beside every top
-gate that a partition drives, placed in the last routed repair round
-(doc/release.rst, section 4). It is not in release 1.0.
+DRC checks pass on the same GDS, and so does the kit's own antenna deck.
+The repair is a diode beside every top gate that a partition drives,
+placed in the last routed repair round, and main now holds it. Run r14
+redid the top's last repair round and the later stages with it on a
+copy of r13's build: 229 diodes were placed, the stricter reading found
+no marker in the new GDS, the top's sign-off run gave SIGNOFF PASS (31
+passed), and flat timing and the top's own checks passed
+(runs/r14_output_diodes.rst). It is not in release 1.0, because no
+release run has been made with it.
 
 ## Targets
 
@@ -80,7 +86,8 @@ run.
 | Testbench, 12 runs | all pass on the RTL and on the netlists, about 30 s of simulation; the one- and two-cycle multiplexer resets in `test=addbus` came after the release commit (commits 02398cf and 1b04356) and ran in CI, not in r13 |
 | Mutants and coverage | in CI, both levels above their bars |
 | Four-state reset check, scan shift, memory BIST on the final netlists | pass (r13) |
-| Open | the stricter antenna reading above; the top's flow still renames OpenROAD's `repair_timing` to keep the core_clk and axi_clk crossings out of repair in sessions of two corners (runs/r11_top_timing_closure.rst, section 7); the rest is listed in doc/release.rst, section 4 |
+| After the release | the testbench step above; diodes behind the partition outputs in the top's last repair round (r14: top SIGNOFF PASS on r13's build redone from that round, stricter antenna reading clean), not yet in a release run |
+| Open | a release run with the diodes behind the partition outputs; the top's flow still renames OpenROAD's `repair_timing` to keep the core_clk and axi_clk crossings out of repair in sessions of two corners (runs/r11_top_timing_closure.rst, section 7); the rest is listed in doc/release.rst, section 4 |
 
 signoff/pending is empty. The SDCs set no clock-path slew limit, so the
 project's own clock-slew check has nothing to judge. Sign-off's own
