@@ -45,7 +45,8 @@ r13's had 176 markers on 16 cells. The top's sign-off run gave::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS frm_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-The following table compares the top's figures with r13's.
+The final layout is in runs/images/r14_top_final.png. The following
+table compares the top's figures with r13's.
 
 ======================================== ================ ================
 Figure                                   r13              r14
