@@ -86,7 +86,7 @@ run.
 | Testbench, 12 runs | all pass on the RTL and on the netlists, about 30 s of simulation; the one- and two-cycle multiplexer resets in `test=addbus` came after the release commit (commits 02398cf and 1b04356) and ran in CI, not in r13 |
 | Mutants and coverage | in CI, both levels above their bars |
 | Four-state reset check, scan shift, memory BIST on the final netlists | pass (r13) |
-| After the release | the testbench step above; diodes behind the partition outputs in the top's last repair round (r14: top SIGNOFF PASS on r13's build redone from that round, stricter antenna reading clean), not yet in a release run |
+| After the release | the testbench step above; diodes behind the partition outputs in the top's last repair round (commit 9894640, r14: top SIGNOFF PASS on r13's build redone from that round, stricter antenna reading clean), not yet in a release run |
 | Open | a release run with the diodes behind the partition outputs; the top's flow still renames OpenROAD's `repair_timing` to keep the core_clk and axi_clk crossings out of repair in sessions of two corners (runs/r11_top_timing_closure.rst, section 7); the rest is listed in doc/release.rst, section 4 |
 
 signoff/pending is empty. The SDCs set no clock-path slew limit, so the
