@@ -47,13 +47,16 @@ if {!$shift} {
 # The AXI4-Lite master is clocked from this pin, so the s_axi_ ports are
 # timed against the clock as it leaves the die.  The pin shares the gate's
 # net, and the tree builder stops on a second clock there (CTS-0114), so the
-# forwarded clock exists only once the tree is built.  Until then the ports
-# are timed against axi_clk, which is the same edge with ideal clocks.
-set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
-if {$tree_built && !$shift} {
+# clock-tree stage reads these constraints without the forwarded clock until
+# the tree is built.  Before the tree the ports are timed against axi_clk,
+# which is the same edge with ideal clocks.
+set tree_built   [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set tree_pending [expr {[info exists ::clock_tree_pending] && $::clock_tree_pending}]
+set forwarded    [expr {$tree_built || !$tree_pending}]
+if {$forwarded && !$shift} {
   create_generated_clock -name s_axi_aclk -source [get_pins $axi_gate/GCLK] \
     -master_clock axi_clk -divide_by 1 [get_ports s_axi_aclk]
-} elseif {$tree_built} {
+} elseif {$forwarded} {
   # test_mode opens the gate in shift, so the pin forwards core_clk itself
   create_generated_clock -name s_axi_aclk -source [get_ports core_clk] \
     -master_clock core_clk -divide_by 1 [get_ports s_axi_aclk]

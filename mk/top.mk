@@ -24,7 +24,7 @@ synth-top:
 
 place-top: $(TOP_PART_READY)
 	$(TOP_FLOW) place image
-	-$(TOP_FLOW) checks-dpl
+	$(TOP_FLOW) checks-dpl
 
 cts-top: place-top
 	$(TOP_FLOW) cts

@@ -123,6 +123,8 @@ export GRT_SIGNAL_LAYERS      = Metal2-Metal5
 export GRT_LAYER_ADJUSTMENTS  = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export GRT_SETUP_MARGIN_NS    = 0.2
 export GRT_HOLD_MARGIN_NS     = 0.05
+export GRT_HOLD_REPAIR            = 1
+export GRT_DESIGN_REPAIR_ATTEMPTS = 1
 export GRT_ANTENNA_ITERATIONS = 3
 export DECAP_ROW_PCT          = 75
 
@@ -133,6 +135,8 @@ export DECAP_ROW_PCT          = 75
 export ROUTE_END_ITERATION  = 64
 export ROUTE_ANTENNA_ROUNDS = 3
 export ECO_SETUP_MARGIN_NS  = 0.1
+export ECO_SETUP_REPAIR_ARGS =
+export ECO_ANTENNA_ROUNDS   = 3
 export ECO_HOLD_MARGIN_NS   = 0.08
 export ECO_SLEW_MARGIN_PCT  = 20
 export ECO_CAP_MARGIN_PCT   = 20

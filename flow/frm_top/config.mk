@@ -169,6 +169,12 @@ export GRT_LAYER_ADJUSTMENTS  = Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15
 export GRT_LAYER_RC           = Metal2 0.45 0.168 Metal3 0.45 0.165 Metal4 0.45 0.207 Metal5 0.45 0.185
 export GRT_SETUP_MARGIN_NS    = 0.05
 export GRT_HOLD_MARGIN_NS     = 0.05
+# Hold repair on global-route parasitics put delay cells beside the
+# partitions' and the north pins, where the legalizer found no row within
+# its reach (DPL-0036), so hold waits for the routed database.  The design
+# repair may stop likewise, and gets eight attempts.
+export GRT_HOLD_REPAIR            = 0
+export GRT_DESIGN_REPAIR_ATTEMPTS = 8
 export GRT_ANTENNA_ITERATIONS = 3
 export DECAP_ROW_PCT          = 75
 
@@ -182,6 +188,15 @@ export ROUTE_END_ITERATION  = 64
 # round left u_ilv/net3454 at 241.21 (r10).
 export ROUTE_ANTENNA_ROUNDS = 3
 export ECO_SETUP_MARGIN_NS  = 0.3
+# Removing a buffer on the routed top stopped the repair with GRT-0703 (no
+# routed segment reaches a pin of the merged net, r09).  A pin swap sends
+# the net to the reroute, which took u_ilv/_02901_ from 906 um round a
+# counter macro to 2,728 um (r10).
+export ECO_SETUP_REPAIR_ARGS = -skip_buffer_removal -skip_pin_swap
+# The first round's antenna repair stopped the router ([ERROR DRT-0297]
+# inst ANTENNA_208 not found in db, r09), so its antenna nets are left to
+# the last round, which repairs them first in a session of its own
+export ECO_ANTENNA_ROUNDS   = 0
 # A margin of 0.12 ns (r10) put 218 and 170 hold buffers in the two rounds
 # and cut the decap share to 53.3%, and flat timing's worst hold pin stayed
 # at -0.065 ns

@@ -27,6 +27,22 @@ proc report_fast {label} {
     [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
 }
 
+# Hold of every endpoint between core_clk and axi_clk, as this session
+# reads it, for comparison with sign-off's fast corner
+proc report_crossing_hold {file_name} {
+  set file [open $file_name w]
+  puts $file [format "%-8s %-8s %9s  %-50s %s" from to slack_ns endpoint startpoint]
+  foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+    foreach path [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      puts $file [format "%-8s %-8s %9.4f  %-50s %s" $from $to \
+        [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    }
+  }
+  close $file
+}
+
 set antennas_only [info exists ::env(HOLD_ECO_ANTENNAS_ONLY)]
 if {!$antennas_only} {
   read_constraints func
@@ -121,6 +137,9 @@ foreach mode {func shift} {
   report_fast hold
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -verbose
   report_fast repair
+  if {$mode eq "func"} {
+    report_crossing_hold $reports/crossing_hold.rpt
+  }
 }
 
 # ============================================================================
@@ -183,6 +202,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+level_step before_legalize
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
 foreach inst $locked {
   $inst setPlacementStatus PLACED

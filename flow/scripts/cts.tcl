@@ -3,6 +3,10 @@
 # Spare cells, clock tree and timing repair at both corners
 # ============================================================================
 
+# Clocks that the tree builder must not meet, such as a forwarded clock on
+# a clock gate's net, wait for the tree
+set ::clock_tree_pending 1
+
 source $::env(FRM_ROOT)/flow/scripts/open_corners.tcl
 level_hook pre
 
@@ -47,6 +51,7 @@ read_constraints func
 
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold at
 # most eight sinks and the trunk is buffered at a fixed distance.
+level_step before_tree
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
@@ -59,6 +64,7 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 report_corners tree
+level_step after_tree
 report_clock_skew
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
 
@@ -70,13 +76,17 @@ detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
 # hold cells, which legalize into the bands in front of the macros.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_NS) -verbose
+level_step repair_begin -hold
 repair_timing -hold  -hold_margin  $::env(CTS_HOLD_MARGIN_NS)  -verbose
+level_step repair_end -hold
 report_corners repair
 
 # Scan shift holds only on the chain links, which func leaves untimed
 read_constraints shift
 estimate_parasitics -placement
+level_step repair_begin -hold
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_NS) -verbose
+level_step repair_end -hold
 report_corners repair
 
 read_constraints func

@@ -94,16 +94,22 @@ foreach buffer $buffers {
   $buffer setDoNotTouch 1
 }
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -verbose
+level_step repair_begin -setup
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -verbose {*}$::env(ECO_SETUP_REPAIR_ARGS)
+level_step repair_end -setup
 
 # Hold repair may then delay the loads behind them.  A later round finds a
 # net with only a dont_touch load unrepairable (RSZ-3015).
 foreach buffer $buffers {
   $buffer setDoNotTouch 0
 }
+level_step repair_begin -hold
 repair_timing -hold  -hold_margin  $::env(ECO_HOLD_MARGIN_NS)  -verbose
+level_step repair_end -hold
 read_constraints shift
+level_step repair_begin -hold
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -verbose
+level_step repair_end -hold
 read_constraints func
 
 # Only new and resized cells move, into the row space that decap left
@@ -116,6 +122,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+level_step before_legalize
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -153,12 +160,15 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 set route_args [list -output_drc $reports/route_drc.rpt -verbose 1 \
   -droute_end_iter $::env(ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
-for {set round 0} {$round < $::env(ROUTE_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
   global_connect
   detailed_route {*}$route_args
 }
-check_antennas -report_file $reports/antenna.rpt
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+if {$antennas && $::env(ECO_ANTENNA_ROUNDS) == 0} {
+  puts "Antenna nets left to the last round: $antennas"
+}
 check_placement -verbose
 
 if {![design_is_routed]} {

@@ -33,6 +33,7 @@ foreach bterm [$block getBTerms] {
   $inst setPlacementStatus PLACED
 }
 global_connect
+level_step port_diodes
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
 
 # ============================================================================
@@ -56,17 +57,36 @@ report_corners route
 # Repair on routed parasitics
 # ============================================================================
 
-repair_design
+# A level that allows more than one attempt can move the cells that the
+# repair's own legalization left off the rows (DPL-0036), and repair again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+for {set attempt 1} {[catch {repair_design} message]} {incr attempt} {
+  if {$attempt >= $::env(GRT_DESIGN_REPAIR_ATTEMPTS) || ![string match *DPL-0036* $message]} {
+    error $message
+  }
+  puts "Design repair stopped in legalization, attempt $attempt"
+  level_step cells_off_rows [lmap inst [$block getInsts] {expr {[dict exists $before [$inst getName]] ? [continue] : $inst}}]
+  detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
+}
 global_route -start_incremental
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_NS) -verbose
-repair_timing -hold  -hold_margin  $::env(GRT_HOLD_MARGIN_NS)  -verbose
+if {$::env(GRT_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_NS) -verbose
+}
 read_constraints shift
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_NS) -verbose
+if {$::env(GRT_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN_NS) -verbose
+} else {
+  puts "Hold repair left to the routed database"
+}
 read_constraints func
 
 global_route -start_incremental

@@ -63,3 +63,15 @@ proc level_hook {when} {
     uplevel #0 [list source $hook]
   }
 }
+
+# Level steps
+# A shared stage names the points where a level may need a step of its own,
+# by level_step NAME.  The level's hook for that stage defines the step as
+# the proc step_NAME, and a stage without it goes straight on.
+proc level_step {name args} {
+  if {[info commands ::step_$name] eq ""} {
+    return
+  }
+  puts "Level step $name $args"
+  uplevel #0 [list ::step_$name {*}$args]
+}

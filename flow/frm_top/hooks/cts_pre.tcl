@@ -3,6 +3,15 @@
 # AXI clock tree, forwarded clock and hold repair across clocks
 # ============================================================================
 
+# Steps of the top in the clock-tree stage (flow/scripts/cts.tcl):
+#   before_tree   spare flops onto their nearest flop's clock net
+#   after_tree    s_axi_aclk forwarded, AXI gate balanced, before the
+#                 stage's clock skew report
+#   repair_begin  core_clk/axi_clk crossings out of the two-corner hold
+#   repair_end    repair, and back in after it
+# The partition has a single clock and no forwarded clock port, and its
+# spares sit on its own core clock, so it defines none of them.
+
 source $::env(FRM_ROOT)/flow/frm_top/hooks/common_wire_rc.tcl
 set_top_wire_rc
 
@@ -30,10 +39,10 @@ if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
 # comes on top of the registers' latency, and the delay buffers that it puts
 # ahead of the gate depend on the port wire too.  Moving the gate back by a
 # fixed number of buffers left the AXI registers 0.6 ns late in one run
-# (r07) and 1.0 ns early in the next.  Right after the tree is built (the
-# stage's first clock skew report), the gate is therefore moved to the
-# core tree net whose arrival at slow is the core registers' mean latency
-# less the AXI subtree's own delay, and delay buffers left without loads go.
+# (r07) and 1.0 ns early in the next.  Right after the tree is built, the
+# gate is therefore moved to the core tree net whose arrival at slow is the
+# core registers' mean latency less the AXI subtree's own delay, and delay
+# buffers left without loads go.
 set forwarded_gate [[[$port getNet] getFirstOutput] getInst]
 
 proc clock_arrival {iterm} {
@@ -109,8 +118,7 @@ proc remove_idle_delay_buffers {} {
   puts "Delay buffers without loads removed: $count"
 }
 
-rename ::report_clock_skew ::report_clock_skew_stock
-proc ::report_clock_skew {args} {
+proc step_after_tree {} {
   forward_axi_clock
   read_constraints func
   estimate_parasitics -placement
@@ -123,10 +131,6 @@ proc ::report_clock_skew {args} {
   }
   puts [format "AXI registers %.3f ns, core registers %.3f ns after balancing" \
     [mean_register_latency axi_clk] [mean_register_latency core_clk]]
-
-  rename ::report_clock_skew {}
-  rename ::report_clock_skew_stock ::report_clock_skew
-  uplevel 1 [list report_clock_skew {*}$args]
 }
 
 # The port left from the gate's own net, whose wire to the north edge then
@@ -207,19 +211,17 @@ proc forward_axi_clock {} {
 # of one corner does not see (-1.38 ns against -0.04 ns on one endpoint).
 # The stage's hold repair leaves those crossings out, and sign-off judges
 # them one corner at a time.
-if {[info commands ::repair_timing_stock] eq ""} {
-  rename ::repair_timing ::repair_timing_stock
-  proc ::repair_timing {args} {
-    set crossing [expr {"-hold" in $args && [llength [get_clocks -quiet axi_clk]]}]
-    if {$crossing} {
-      set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
-      set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
-    }
-    uplevel 1 [list repair_timing_stock {*}$args]
-    if {$crossing} {
-      unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
-      unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
-    }
+proc step_repair_begin {check} {
+  if {$check eq "-hold" && [llength [get_clocks -quiet axi_clk]]} {
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+    set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
+  }
+}
+
+proc step_repair_end {check} {
+  if {$check eq "-hold" && [llength [get_clocks -quiet axi_clk]]} {
+    unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+    unset_path_exceptions -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
   }
 }
 
@@ -231,8 +233,7 @@ if {[info commands ::repair_timing_stock] eq ""} {
 # gated.  Spares on the AXI gate's net left no branch of that tree with a
 # free fanout place for the forwarded clock's driver (FLW-0040), and a
 # spare on a FIFO entry's gate would only load it.
-rename ::repair_clock_inverters ::repair_clock_inverters_stock
-proc ::repair_clock_inverters {args} {
+proc step_before_tree {} {
   set flops  {}
   set spares {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -271,8 +272,4 @@ proc ::repair_clock_inverters {args} {
     $pin connect $nearest
   }
   puts "Spare flops on their nearest flop's clock net: [llength $spares]"
-
-  rename ::repair_clock_inverters {}
-  rename ::repair_clock_inverters_stock ::repair_clock_inverters
-  uplevel 1 [list repair_clock_inverters {*}$args]
 }

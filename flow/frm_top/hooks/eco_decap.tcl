@@ -7,7 +7,6 @@
 # the interleaver the new and resized cells found no free site within reach
 # (59 cells, DPL-0036, r09).  Before the round's legalization, decap cells
 # within 15 um along the row and one row up or down of each such cell go.
-# The cells to place are the ones that the round has not locked.
 proc clear_decap_beside {insts} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
@@ -45,8 +44,9 @@ proc clear_decap_beside {insts} {
   puts "Decap cells removed beside [llength $insts] cells: $removed"
 }
 
-rename ::detailed_placement ::detailed_placement_stock
-proc ::detailed_placement {args} {
+# Before the stage legalizes, the cells to place are the ones that the
+# round has not locked
+proc step_before_legalize {} {
   set insts {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]
@@ -55,7 +55,4 @@ proc ::detailed_placement {args} {
     }
   }
   clear_decap_beside $insts
-  rename ::detailed_placement {}
-  rename ::detailed_placement_stock ::detailed_placement
-  uplevel 1 [list detailed_placement {*}$args]
 }

@@ -1,7 +1,16 @@
 # ============================================================================
 # eco_pre.tcl
-# Repair of the routed top: axi_clk left out, buffers kept
+# Repair of the routed top with axi_clk left out
 # ============================================================================
+
+# Steps of the top in the repair stage (flow/scripts/eco.tcl):
+#   repair_begin     every path of axi_clk and s_axi_aclk out of the
+#   repair_end       round's setup and hold repair, and back in after it
+#   before_legalize  decap cleared beside the cells to place (eco_decap.tcl)
+# The round's settings also keep buffer removal and pin swaps out of setup
+# repair (ECO_SETUP_REPAIR_ARGS) and leave antenna nets to the last round
+# (ECO_ANTENNA_ROUNDS).  The partition has one clock, and its repair cells
+# have found room beside the decap, so it defines none of the steps.
 
 # With both corners loaded, OpenSTA gives axi_clk the slow corner's latency
 # up to its gate at the fast corner too, and the fast corner's up to the gate
@@ -14,43 +23,19 @@
 # The s_axi_ ports stay out of hold repair in both rounds: a delay cell for
 # them is set beside the north pins, where no row lies within the
 # legalizer's reach, and the repair stops (DPL-0036).
-if {[info commands ::repair_timing_stock] eq ""} {
-  rename ::repair_timing ::repair_timing_stock
-  proc ::repair_timing {args} {
-    set check  [expr {"-hold" in $args ? "-hold" : "-setup"}]
-    set clocks [get_clocks -quiet {axi_clk s_axi_aclk}]
-    foreach clock $clocks {
-      set_false_path $check -from $clock
-      set_false_path $check -to   $clock
-    }
-    # Removing a buffer on the routed top stopped the repair with GRT-0703
-    # (no routed segment reaches a pin of the merged net, r09).  A pin swap
-    # sends the net to the reroute, which took u_ilv/_02901_ from 906 um
-    # round a counter macro to 2,728 um (r10).
-    if {$check eq "-setup"} {
-      lappend args -skip_buffer_removal -skip_pin_swap
-    }
-    uplevel 1 [list repair_timing_stock {*}$args]
-    foreach clock $clocks {
-      unset_path_exceptions $check -from $clock
-      unset_path_exceptions $check -to   $clock
-    }
+proc step_repair_begin {check} {
+  foreach clock [get_clocks -quiet {axi_clk s_axi_aclk}] {
+    set_false_path $check -from $clock
+    set_false_path $check -to   $clock
+  }
+}
+
+proc step_repair_end {check} {
+  foreach clock [get_clocks -quiet {axi_clk s_axi_aclk}] {
+    unset_path_exceptions $check -from $clock
+    unset_path_exceptions $check -to   $clock
   }
 }
 
 # Room for the round's new and resized cells
 source $::env(FRM_ROOT)/flow/frm_top/hooks/eco_decap.tcl
-
-# Antenna repair in this round's session inserted its diodes and then
-# stopped the router ([ERROR DRT-0297] inst ANTENNA_208 not found in db,
-# r09).  The round reports its antenna nets and leaves them to the last
-# round, which repairs them before anything else in a session of its own.
-rename ::check_antennas ::check_antennas_stock
-proc ::check_antennas {args} {
-  set count [uplevel 1 [list check_antennas_stock {*}$args]]
-  if {[llength $args] == 0 && $count} {
-    puts "Antenna nets left to the last round: $count"
-    return 0
-  }
-  return $count
-}

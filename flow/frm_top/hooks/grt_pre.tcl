@@ -3,6 +3,17 @@
 # Clock rules and antenna diodes before global route
 # ============================================================================
 
+# Steps of the top in the global-route stage (flow/scripts/global_route.tcl):
+#   port_diodes     the stage's port diodes moved beside their first loads,
+#                   before they are legalized
+#   cells_off_rows  cells that the design repair left off the rows moved onto
+#                   the nearest row, before the repair runs again
+# The partition's pins all lie on its south edge, where the stage sets the
+# diodes, and its design repair has always found rows within reach, so it
+# defines neither.  Settings of the stage keep hold repair to the routed
+# database at the top (GRT_HOLD_REPAIR) and allow eight design-repair
+# attempts (GRT_DESIGN_REPAIR_ATTEMPTS).
+
 source $::env(FRM_ROOT)/flow/frm_top/hooks/common_wire_rc.tcl
 set_top_wire_rc
 
@@ -78,10 +89,8 @@ detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
 # The stage's own port diodes are set on the core's south edge, which suits
 # the partition, whose pins are all there.  The top's pins lie on all four
 # edges, so before the stage legalizes them each diode is moved beside the
-# first cell that its port feeds.  The stage's first detailed_placement is
-# wrapped for this and then put back.
-rename ::detailed_placement ::detailed_placement_stock
-proc ::detailed_placement {args} {
+# first cell that its port feeds.
+proc step_port_diodes {} {
   set moved 0
   foreach inst [$::block getInsts] {
     if {![string match port_diode_* [$inst getName]]} {
@@ -98,37 +107,14 @@ proc ::detailed_placement {args} {
     }
   }
   puts "Port diodes moved beside their loads: $moved"
-  rename ::detailed_placement {}
-  rename ::detailed_placement_stock ::detailed_placement
-  uplevel 1 [list detailed_placement {*}$args]
 }
 
 # The design repair after global routing put wire buffers (u_ilv/wire7592,
 # wire7640, r10) where its own legalization, which reaches 500 sites and 100
-# rows, found no free site (DPL-0036), and the stage stopped.  When the
-# repair stops so, each cell that it added off the rows is moved to the
-# nearest point of the nearest row, the cells are legalized with the
-# stage's own reach, and the repair runs again, at most eight times.
-rename ::repair_design ::repair_design_stock
-proc ::repair_design {args} {
-  set before [dict create]
-  foreach inst [$::block getInsts] {
-    dict set before [$inst getName] 1
-  }
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {uplevel 1 [list repair_design_stock {*}$args]} message]} {
-      return
-    }
-    if {$attempt == 8 || ![string match *DPL-0036* $message]} {
-      error $message
-    }
-    puts "Design repair stopped in legalization, attempt $attempt"
-    move_to_rows [lmap inst [$::block getInsts] {expr {[dict exists $before [$inst getName]] ? [continue] : $inst}}]
-    detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
-  }
-}
-
-proc move_to_rows {insts} {
+# rows, found no free site (DPL-0036), and the stage stopped.  Each cell that
+# it added off the rows is then moved to the nearest point of the nearest
+# row, and the stage legalizes and repairs again.
+proc step_cells_off_rows {insts} {
   set rows [lmap row [$::block getRows] {$row getBBox}]
   set moved 0
   foreach inst $insts {
@@ -159,21 +145,4 @@ proc move_to_rows {insts} {
     incr moved
   }
   puts "Cells moved onto rows: $moved"
-}
-
-# Hold is repaired at the tree and on the routed database, not here.  Its
-# repair on global-route parasitics put delay cells beside the partitions'
-# and the north pins, where the legalizer found no row within its reach,
-# and the stage stopped (DPL-0036) each time.  Before that, with both
-# corners loaded, it padded the crossings between core_clk and axi_clk by
-# about a nanosecond that a session of one corner does not see.
-if {[info commands ::repair_timing_stock] eq ""} {
-  rename ::repair_timing ::repair_timing_stock
-  proc ::repair_timing {args} {
-    if {"-hold" in $args} {
-      puts "Hold repair left to the routed database"
-      return
-    }
-    uplevel 1 [list repair_timing_stock {*}$args]
-  }
 }
