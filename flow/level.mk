@@ -184,7 +184,7 @@ $(BUILD)/final/$(LEVEL).gds: $(BUILD)/final/$(LEVEL).odb $(BUILD)/final/$(LEVEL)
 VIEWS = $(BUILD)/views
 
 $(VIEWS)/inputs.sha: $(BUILD)/final/$(LEVEL).odb FORCE
-	$(call stamp,$(BUILD)/final/$(LEVEL).odb flow/scripts/views.tcl flow/scripts/rc.tcl $(OPENROAD_SCRIPT) $(SDC_FILE) $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES),,openroad -version)
+	$(call stamp,$(BUILD)/final/$(LEVEL).odb flow/scripts/views.tcl flow/scripts/abstract_antenna.tcl flow/scripts/rc.tcl $(OPENROAD_SCRIPT) $(SDC_FILE) $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES),,openroad -version)
 
 $(VIEWS)/$(LEVEL).lef: $(VIEWS)/inputs.sha
 	@for corner in slow typ fast; do \

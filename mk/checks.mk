@@ -84,6 +84,18 @@ decap-part:
 decap-top:
 	CHECK_DATABASE=$(CHECK_TOP_FINAL)/frm_top.odb $(CHECK_ROAD) scripts/check_decap.tcl
 
+# Antenna figures of each level's abstract.  The top's partition pins are
+# summed from the partition abstract that the top was built with.
+.PHONY: abstract-antenna-part abstract-antenna-top
+
+abstract-antenna-part:
+	CHECK_DATABASE=$(CHECK_PART_FINAL)/frm_part.odb CHECK_LEF=$(CHECK_PART_VIEWS)/frm_part.lef \
+	  $(CHECK_ROAD) scripts/check_abstract_antenna.tcl
+
+abstract-antenna-top:
+	CHECK_DATABASE=$(CHECK_TOP_FINAL)/frm_top.odb CHECK_LEF=$(TOP)/views/frm_top.lef \
+	  CHECK_PART_LEF=$(CHECK_PART_VIEWS)/frm_part.lef $(CHECK_ROAD) scripts/check_abstract_antenna.tcl
+
 # Memory BIST on the final netlists of both levels, from a random start and
 # from the reset state
 bist-netlist:
@@ -104,7 +116,7 @@ expect  = grep -q '$(1)' $(2) || { cat $(2); echo "no line of $(2) matches '$(1)
 
 .PHONY: test-checks test-flat-timing test-tm2-spacing test-spares test-decap test-bist-netlist
 
-test-checks: test-flat-timing test-tm2-spacing test-spares test-decap test-bist-netlist
+test-checks: test-flat-timing test-tm2-spacing test-spares test-decap test-bist-netlist test-abstract-antenna
 
 # The partition alone: func and mbist lose 50 nets' parasitics, and shift has
 # no SPEF at all.  The top: the partition's views hold another netlist and
@@ -173,6 +185,19 @@ test-decap:
 	@echo "check_decap rejects tests/cases/decap_west_removed.tcl:"
 	@cat $(TEST_OUT)/decap.log
 
+# One gate load left out of the partition's hand sum
+.PHONY: test-abstract-antenna
+
+test-abstract-antenna:
+	@mkdir -p $(TEST_OUT)
+	@if ANTENNA_DROP_LOAD=1 CHECK_DATABASE=$(CHECK_PART_FINAL)/frm_part.odb CHECK_LEF=$(CHECK_PART_VIEWS)/frm_part.lef \
+	    $(CHECK_ROAD) scripts/check_abstract_antenna.tcl > $(TEST_OUT)/abstract_antenna.log 2>&1; then \
+	  cat $(TEST_OUT)/abstract_antenna.log; echo "check_abstract_antenna passed a sum with a load left out"; exit 1; \
+	fi
+	@$(call expect,^FAIL abstract_antenna: pin .* gate area [0-9.]* in the abstract$(comma) [0-9.]* by hand$$,$(TEST_OUT)/abstract_antenna.log)
+	@echo "check_abstract_antenna rejects a sum with one load dropped:"
+	@grep -E 'dropped|^FAIL' $(TEST_OUT)/abstract_antenna.log
+
 # Bit 13 of partition 2's even slip macro stuck at 1: macro 7 fails and the
 # other 13 pass
 test-bist-netlist:
@@ -216,7 +241,7 @@ step() { \
   if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then result=PASS; else result=FAIL; fi; \
   verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/$$name.log | tail -1 | cut -d' ' -f2); \
   if [ -n "$$verdict" ] && [ "$$verdict" != PASS ]; then result=$$verdict; fi; \
-  printf '%-20s %-7s %6s min  %s\n' $$name $$result $$(( ($$(date +%s) - start) / 60 )) \
+  printf '%-22s %-7s %6s min  %s\n' $$name $$result $$(( ($$(date +%s) - start) / 60 )) \
     $(SIGNOFF_LOGS)/$$name.log >> $(SIGNOFF_TABLE); \
   echo "  $$result"; \
 }
@@ -227,27 +252,29 @@ endef
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@printf '%-20s %-7s %10s  %s\n' step result time log > $(SIGNOFF_TABLE)
+	@printf '%-22s %-7s %10s  %s\n' step result time log > $(SIGNOFF_TABLE)
 	@$(SIGNOFF_STEP); \
-	step build-part          $(SIGNOFF_MAKE) $(SIGNOFF_PART_BUILD); \
-	step build-top           $(SIGNOFF_MAKE) $(SIGNOFF_TOP_BUILD); \
-	step signoff-part        signoff run -j $(NUM_CORES) signoff/frm_part.toml --out build/signoff/frm_part; \
-	step signoff-top         signoff run -j $(NUM_CORES) signoff/frm_top.toml -D part_views=$(PART)/views \
-	                           --out build/signoff/frm_top & \
-	step flat-timing         $(SIGNOFF_MAKE) flat-timing; \
-	step tm2-spacing-part    $(SIGNOFF_MAKE) tm2-spacing-part; \
-	step tm2-spacing-top     $(SIGNOFF_MAKE) tm2-spacing-top; \
-	step spares-part         $(SIGNOFF_MAKE) spares-part; \
-	step spares-top          $(SIGNOFF_MAKE) spares-top; \
-	step decap-part          $(SIGNOFF_MAKE) decap-part; \
-	step decap-top           $(SIGNOFF_MAKE) decap-top; \
-	step xcheck              scripts/xcheck.sh; \
-	step xcheck-netlists     scripts/xcheck.sh $(PART)/final/frm_part.v $(TOP)/final/frm_top.v; \
-	step bist-netlist        $(SIGNOFF_MAKE) bist-netlist; \
-	step scan-shift-part     scripts/scan_shift.sh frm_part; \
-	step scan-shift-top      scripts/scan_shift.sh frm_top; \
-	step check-floorplan     $(SIGNOFF_MAKE) check-floorplan; \
-	step check-floorplan-top $(SIGNOFF_MAKE) check-floorplan-top; \
+	step build-part             $(SIGNOFF_MAKE) $(SIGNOFF_PART_BUILD); \
+	step build-top              $(SIGNOFF_MAKE) $(SIGNOFF_TOP_BUILD); \
+	step signoff-part           signoff run -j $(NUM_CORES) signoff/frm_part.toml --out build/signoff/frm_part; \
+	step signoff-top            signoff run -j $(NUM_CORES) signoff/frm_top.toml -D part_views=$(PART)/views \
+	                              --out build/signoff/frm_top & \
+	step flat-timing            $(SIGNOFF_MAKE) flat-timing; \
+	step tm2-spacing-part       $(SIGNOFF_MAKE) tm2-spacing-part; \
+	step tm2-spacing-top        $(SIGNOFF_MAKE) tm2-spacing-top; \
+	step spares-part            $(SIGNOFF_MAKE) spares-part; \
+	step spares-top             $(SIGNOFF_MAKE) spares-top; \
+	step decap-part             $(SIGNOFF_MAKE) decap-part; \
+	step decap-top              $(SIGNOFF_MAKE) decap-top; \
+	step abstract-antenna-part  $(SIGNOFF_MAKE) abstract-antenna-part; \
+	step abstract-antenna-top   $(SIGNOFF_MAKE) abstract-antenna-top; \
+	step xcheck                 scripts/xcheck.sh; \
+	step xcheck-netlists        scripts/xcheck.sh $(PART)/final/frm_part.v $(TOP)/final/frm_top.v; \
+	step bist-netlist           $(SIGNOFF_MAKE) bist-netlist; \
+	step scan-shift-part        scripts/scan_shift.sh frm_part; \
+	step scan-shift-top         scripts/scan_shift.sh frm_top; \
+	step check-floorplan        $(SIGNOFF_MAKE) check-floorplan; \
+	step check-floorplan-top    $(SIGNOFF_MAKE) check-floorplan-top; \
 	wait
 	@echo
 	@cat $(SIGNOFF_TABLE)

@@ -24,4 +24,5 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) \
 
 if {$::env(VIEW_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  source $::env(FRM_ROOT)/flow/scripts/abstract_antenna.tcl
 }
