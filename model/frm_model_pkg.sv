@@ -1009,6 +1009,15 @@ package frm_model_pkg;
         return 0;
       end
 
+      // Free places are counted at the restart, ahead of any word taken
+      if (!ready) begin
+        granting = 0;
+        owed     = 0;
+      end else if (!granting) begin
+        granting = 1;
+        owed     = MUX_DEPTH - occupancy;
+      end
+
       if (valid) begin
         received++;
         if (occupancy == MUX_DEPTH)
@@ -1022,14 +1031,6 @@ package frm_model_pkg;
         drained++;
         if (granting)
           owed++;
-      end
-
-      if (!ready) begin
-        granting = 0;
-        owed     = 0;
-      end else if (!granting) begin
-        granting = 1;
-        owed     = MUX_DEPTH - occupancy;
       end
 
       if (granting && owed > 0) begin

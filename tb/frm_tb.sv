@@ -209,6 +209,8 @@ module frm_tb;
   int           frame_pulses;
   longint       bytes_at_pulse [64];
   int           accept_low_cycles;
+  bit           accept_high;
+  bit           accept_fell;
 
   // Credits that the interleaver may still hold, by the cycle in which each
   // was given, and the last cycle with add_accept or add_ready low
@@ -272,6 +274,8 @@ module frm_tb;
     frame_phase            = 0;
     frame_pulses           = 0;
     accept_low_cycles      = 0;
+    accept_high            = 0;
+    accept_fell            = 0;
     bus_cycle              = 0;
     link_down              = 0;
     foreach (link_down_seen[i])
@@ -744,6 +748,7 @@ module frm_tb;
   always @(posedge core_clk) begin
     bit credit;
     bit drain;
+    bit ignored;
     int g;
 
     // Frame pulse every 125 us
@@ -813,17 +818,22 @@ module frm_tb;
       end
     end
 
-    // Multiplexer: add_accept as the design sees it at this edge
-    drain  = !drain_stop && random.chance(drain_percent);
-    credit = mux.cycle(!add_accept, add_ready, add_valid && monitor_on, drain);
+    // The multiplexer leaves reset at the edge from which it drives
+    // add_accept high, and counts its free places there, before any word
+    // that it takes. Words of the first cycle with add_accept low and of
+    // the cycle after are ignored, also when a one-cycle reset has already
+    // ended in the second of them.
+    ignored     = !add_accept || accept_fell;
+    accept_fell = accept_high && !add_accept;
+    accept_high = add_accept;
+    drain       = !drain_stop && random.chance(drain_percent);
+    credit      = mux.cycle(mux_reset, add_ready, add_valid && monitor_on && !ignored, drain);
 
     // Overrun reported in its own cycle
     if (mux.overruns > 0)
       collect_problems();
 
-    // A credit is withheld in the cycle that add_accept falls, so that none
-    // is driven with add_accept low
-    add_credit <= credit && !mux_reset;
+    add_credit <= credit;
     add_accept <= !mux_reset;
   end
 
@@ -2053,7 +2063,11 @@ module frm_tb;
       wait_cycles(length);
       mux_reset  = 0;
       drain_stop = 1;
+      words      = mux.received;
       wait_cycles(60);
+      if (mux.received - words > MUX_DEPTH)
+        fail($sformatf("the interleaver sent %0d words after a %0d-cycle multiplexer reset, over the %0d credits of the restart",
+                       mux.received - words, length, MUX_DEPTH));
       if (mux.occupancy < MUX_DEPTH)
         fail($sformatf("multiplexer buffer holds %0d words after a %0d-cycle reset, below its %0d places",
                        mux.occupancy, length, MUX_DEPTH));
