@@ -148,11 +148,12 @@ foreach mode {func shift} {
 
 # Inside the partition an output's driver may reach its pin only through
 # Metal5, so while the top's lower metals are made, a gate that the output
-# feeds sees the whole top wire with no drain joined.  The partition's
-# abstract has no antenna figures, so the antenna repair cannot see this
-# (cumulative ratios up to 1,131 against 200 in r13's GDS).  Each top gate
-# that a partition output feeds gets a diode beside it, unless its net has
-# one.
+# feeds sees the whole top wire with no drain joined.  The antenna check
+# credits the output's diffusion area from the partition's abstract at
+# every layer, so the repair does not see this (cumulative ratios up to
+# 1,131 against 200 in r13's GDS, read by a stricter copy of the kit's
+# deck).  Each top gate that a partition output feeds gets a diode beside
+# it, unless its net has one.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set fed_gates    {}
 foreach part [$block getInsts] {
@@ -190,6 +191,36 @@ foreach part [$block getInsts] {
   }
 }
 clear_decap_beside $fed_gates
+
+# ============================================================================
+# Output port drivers
+# ============================================================================
+
+# The tree stage's hold repair put delay cells between five s_axi_rdata
+# output buffers and their north pins (r15).  A delay cell is too weak for
+# that wire: hold5971 drove 338 fF at slow against its 300 fF limit, which
+# this session's fast corner does not show.  Each output port that a delay
+# cell drives gets a buf_8 beside that cell.
+set port_drivers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set name     port_driver_[llength $port_drivers]
+  set location [lmap value [[$driver getInst] getLocation] {ord::dbu_to_microns $value}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location $location \
+    -buffer_name $name -net_name ${name}_net
+  foreach cell [get_cells -quiet ${name}*] {
+    lappend port_drivers [sta::sta_to_db_inst $cell]
+  }
+}
+clear_decap_beside $port_drivers
+puts "Output ports given a buf_8 behind a delay cell: [llength $port_drivers]"
 puts "Diodes behind partition outputs: [llength $fed_gates]"
 
 # Only new cells move, into the row space that decap left
