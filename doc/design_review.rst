@@ -10,7 +10,8 @@ review of the same plan, and their fixes were settled in the
 specification while the RTL was written. Rows A1 to A3 come from a
 review of the add-bus read stage, the register stage in front of the
 add-bus output registers that was added after run r10 (specification
-section 4.1).
+section 4.1). Rows B1 to B5 are the open items of release 1.0 that
+release 1.1 closes (section 3).
 
 1. Findings
 ===========
@@ -197,12 +198,12 @@ reason for none, and the testbench run or sign-off check that covers it.
        cycles while a word leaves in every cycle, then stops draining
        for 60 cycles. The testbench's multiplexer must fill its 16
        places without an overrun, and the payload comparison must pass
-       afterwards. With the put-back disabled, the one-cycle reset fails
-       with one overrun, and the 30- and 50-cycle resets with a word in
-       the third cycle of ``add_accept`` low. The two-cycle reset
-       passes, because the testbench's multiplexer takes the word of the
-       first cycle with ``add_accept`` high before it counts its free
-       places.
+       afterwards. With the put-back disabled, the one-cycle and the
+       two-cycle resets each fail with one overrun and 17 words sent
+       after the restart, and the 30- and 50-cycle resets with a word in
+       the third cycle of ``add_accept`` low. The testbench's
+       multiplexer counts its free places at the edge from which it
+       drives ``add_accept`` high, before it takes any word (row B4).
    * - A2
      - The read stage is meant to keep every select net within one
        bank, but one register set, ``read_ptr[5:2]``, selects the row
@@ -255,3 +256,72 @@ from 459 or 460 flip-flops (r10) to about 472. The output registers
 still drive the add-bus pins directly, so the change leaves the paths
 under the 3.0 ns output budget as they were, with +1.454 ns at worst
 in r10 (``add_data[31]``).
+
+
+3. Items of release 1.0
+=======================
+
+The following table gives the items of release 1.0 that the flow and
+the testbench changed for release 1.1, each with its failing case, the
+fix and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 35 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - The abstracts carry no antenna figures, so the top's sign-off
+       run notes that the inputs of ``frm_part`` are not checked, and a
+       chip that places ``frm_top`` can check no net that enters it.
+     - The views stage writes ``ANTENNAGATEAREA`` and
+       ``ANTENNADIFFAREA`` on every signal pin of both abstracts, from
+       the final database (integration notes, section 3.3).
+     - ``make abstract-antenna-part`` and ``abstract-antenna-top``, and
+       ``test-abstract-antenna``, which drops one gate load from the
+       hand sum and fails; the top's sign-off antenna check in runs
+       r15 and r16
+   * - B2
+     - The top's hooks rename ``repair_timing``, ``repair_design``,
+       ``report_clock_skew``, ``repair_clock_inverters``,
+       ``detailed_placement`` and ``check_antennas`` to run the top's
+       own steps inside the shared stages, which a reader of the stage
+       scripts cannot see.
+     - The shared stages call ``level_step`` where a level may need a
+       step of its own, and the top's hooks define those steps. Hold
+       repair at global route, the design-repair attempts, the setup
+       repair options and the first repair round's antenna rounds are
+       stage settings. No OpenROAD command is renamed.
+     - r15: byte-identical databases from the top's clock-tree and
+       repair stages on r14's inputs, and the same placement and timing
+       from global route; the crossings' hold at fast as the last
+       repair round and sign-off read it
+   * - B3
+     - ``s_axi_aclk`` has no constraint before the clock tree, so the
+       top's placed-stage check fails and ``make place-top`` ignores it.
+     - The SDC creates the forwarded clock at placement too, and only
+       the clock-tree stage leaves it out until the tree is built. The
+       placed-stage check stops the build again.
+     - ``make place-top`` in runs r15 and r16; the closing listing of
+       ``make signoff`` in r16
+   * - B4
+     - The testbench's multiplexer takes the first word after a reset
+       before it counts its free places, so the two-cycle reset of
+       ``test=addbus`` passes with the put-back disabled.
+     - The multiplexer counts its free places at the edge from which it
+       drives ``add_accept`` high, and ``test=addbus`` counts the words
+       sent after each short reset against the 16 credits of the
+       restart.
+     - ``tests/cases/ilv_no_put_back.patch`` fails the one- and the
+       two-cycle reset, each with an overrun and 17 words
+   * - B5
+     - Release 1.0's GDS has 16 top gates fed by partition outputs
+       without an antenna diode. A stricter reading of the kit's
+       antenna deck gives them ratios of 212 to 1,131 against 200.
+     - The top's last repair round sets a diode beside every top gate
+       that a partition output feeds (run r14).
+     - the stricter reading of the deck on the top's GDS in r14 and r16
+

@@ -224,6 +224,41 @@ taps. A chip TopMetal2 wire wider than
 (TM2.bR).
 
 
+3.3 Antennas
+------------
+
+Each level's abstract gives every signal pin its antenna figures on the
+pin's own layer, in the form of the kit's SRAM abstracts. An input pin
+carries ``ANTENNAGATEAREA`` (oxide model ``OXIDE1``), the gate area of
+every cell input that its net reaches inside the block. Every pin that
+has a driver or a diode inside carries ``ANTENNADIFFAREA``, the
+diffusion area of the net's drivers and antenna diodes. Every input of
+both levels has an antenna diode on its net, so inputs carry both
+figures. A
+chip-level antenna check therefore counts the block's gates on a chip
+net that enters it, and gives the net the credit of the block's diode
+or driver. The following table gives the pins of each abstract.
+
+======== =========== ================= =====================
+Level    Signal pins With gate area    With diffusion area
+======== =========== ================= =====================
+frm_part 148         47 of 48 inputs   148
+frm_top  486         245 of 269 inputs 486
+======== =========== ================= =====================
+
+The inputs without a gate load are the partition's ``test_mode``,
+because the partition has no clock gate, and at the top the 24
+AXI4-Lite bits that no register reads (``s_axi_awaddr[1:0]``,
+``s_axi_araddr[1:0]`` and ``s_axi_wdata[31:12]``), each of which reaches
+only its diode. The counts are those of run r15. The figures are written from the final
+database when the views are made (``flow/scripts/abstract_antenna.tcl``),
+and ``make abstract-antenna-part`` and ``abstract-antenna-top`` sum one
+input and one output pin of each abstract again from the kit's cell LEFs.
+The abstracts give no partial metal area. The metal inside each block
+was checked at that block's own level, and the installed OpenROAD's
+antenna check reads none from a block pin. A checker that adds a pin's
+inside metal to the chip's wire would need it.
+
 4. Test
 =======
 

@@ -144,10 +144,10 @@ target, and the first item is a weakness that it does not judge.
 The testbench gained one- and two-cycle multiplexer resets in
 ``test=addbus`` (design review row A1) after the release commit. That
 step ran in the testbench at the later commit and in CI, and not in the
-release run. The two-cycle reset does not catch a missing put-back of
-the word read as ``add_accept`` falls, because the testbench's
-multiplexer takes the first word after the reset before it counts its
-free places.
+release run. In release 1.0's testbench the two-cycle reset does not
+catch a missing put-back of the word read as ``add_accept`` falls,
+because its multiplexer takes the first word after the reset before it
+counts its free places (section 6).
 
 
 5. Rebuilding

@@ -59,6 +59,8 @@ r12      frm_top   final (eco2)       +0.325    0.000      +0.041  0         0  
 r13      frm_part  sign-off (release) +0.142    0.000      +0.083  0         0     452,816
 r13      frm_top   sign-off (release) +0.325    0.000      +0.041  0         0     752,691
 r14      frm_top   sign-off           +0.341    0.000      +0.044  0         0     753,949
+r15      frm_top   sign-off (first)   +0.262    0.000      +0.047  0         0     753,802
+r15      frm_top   sign-off           +0.256    0.000      +0.050  0         0     753,936
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records
@@ -103,3 +105,8 @@ r14      frm_top   sign-off           +0.341    0.000      +0.044  0         0  
   partition output feeds, set in the last repair round, which cleared
   the stricter antenna reading of r13's GDS, with the top's sign-off run
   on the redone build.
+- ``r15_top_new_abstracts.rst``: the top built on abstracts with antenna
+  figures, with its own steps named in the shared stages and
+  ``s_axi_aclk`` constrained at placement; a delay cell found driving an
+  output port over its capacitance limit, a buf_8 set behind each such
+  cell, and the top's sign-off run passing.

@@ -28,22 +28,32 @@ above is that of both runs. doc/release.rst gives the hand-off's
 contents, the open items and how to rebuild, and runs/r13_release.rst
 records the run.
 
-One weakness stands that sign-off does not see. A stricter reading of
-the kit's antenna deck, which gives no credit to a driver or diode that
-only a higher metal joins, marks 16 gates of the top (11 over a ratio
-of 220, the worst at 1,131, against the rule's 200) in r13's GDS. Each
-is a hold or repair buffer whose input net is driven by a partition
-output, and none of those nets has a diode, because the top's flow puts
-diodes only on the nets that enter a partition. Sign-off's antenna and
-DRC checks pass on the same GDS, and so does the kit's own antenna deck.
-The repair is a diode beside every top gate that a partition drives,
-placed in the last routed repair round, and main now holds it. Run r14
-redid the top's last repair round and the later stages with it on a
-copy of r13's build: 229 diodes were placed, the stricter reading found
-no marker in the new GDS, the top's sign-off run gave SIGNOFF PASS (31
-passed), and flat timing and the top's own checks passed
-(runs/r14_output_diodes.rst). It is not in release 1.0, because no
-release run has been made with it.
+## After release 1.0
+
+Main holds the changes for release 1.1, which close the open items of
+release 1.0 (doc/design_review.rst, rows B1 to B5):
+
+- Both abstracts carry antenna figures on every signal pin (gate area of
+  the inputs behind it, diffusion area of its drivers and diodes), so the
+  top's sign-off checks the nets into `frm_part` and a chip can check
+  the nets into `frm_top` (doc/integration.rst, section 3.3).
+- The top's own steps are named points of the shared stages
+  (`level_step`); no OpenROAD command is renamed in flow/.
+- `s_axi_aclk` is constrained at placement, and the top's placed-stage
+  check stops the build again.
+- The testbench's multiplexer counts its free places at the restart, so
+  the put-back case fails both short resets of `test=addbus`.
+- The top's last repair round sets a diode beside every top gate fed by
+  a partition output (run r14), and a buf_8 behind each delay cell that
+  drives an output port (run r15).
+
+Run r15 built the top with these changes on release 1.0's partition
+(runs/r15_top_new_abstracts.rst). Its first sign-off run failed on one
+delay cell that drove an output port over its capacitance limit, and
+after the fix the top's sign-off run gave SIGNOFF PASS (30 passed;
+setup +0.256 ns, hold +0.050 ns), with flat timing and the top's own
+checks passing. Release 1.1 itself needs the release run from an empty
+build folder (run r16), whose state the table below gives.
 
 ## Targets
 
