@@ -153,8 +153,11 @@ foreach mode {func shift} {
 # every layer, so the repair does not see this (cumulative ratios up to
 # 1,131 against 200 in r13's GDS, read by a stricter copy of the kit's
 # deck).  Each top gate that a partition output feeds gets a diode beside
-# it, unless its net has one.
+# it, unless a diode of its net stands within 10 um.  A diode elsewhere on
+# the net is joined only through the upper metals, and left hold7012 at a
+# ratio of 233 in r15 when a net with any diode was passed over.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_reach  [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
 set fed_gates    {}
 foreach part [$block getInsts] {
   if {[[$part getMaster] getName] ne "frm_part"} {
@@ -165,27 +168,37 @@ foreach part [$block getInsts] {
     if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
-    set gates     {}
-    set protected 0
+    set gates  {}
+    set diodes {}
     foreach sink [$net getITerms] {
       set master [[$sink getInst] getMaster]
       if {[$master isBlock]} {
         continue
       }
       if {[$master getName] eq "sg13g2_antennanp"} {
-        set protected 1
+        lappend diodes [[$sink getInst] getLocation]
       } elseif {[$sink isInputSignal]} {
         lappend gates [$sink getInst]
       }
     }
-    if {$protected} {
-      continue
-    }
     foreach gate $gates {
+      lassign [$gate getLocation] gate_x gate_y
+      set covered 0
+      foreach location $diodes {
+        lassign $location x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) <= $diode_reach} {
+          set covered 1
+          break
+        }
+      }
+      if {$covered} {
+        continue
+      }
       set diode [odb::dbInst_create $block $diode_master output_diode_[llength $fed_gates]]
       [$diode findITerm A] connect $net
-      $diode setLocation {*}[$gate getLocation]
+      $diode setLocation $gate_x $gate_y
       $diode setPlacementStatus PLACED
+      lappend diodes [list $gate_x $gate_y]
       lappend fed_gates $gate
     }
   }
