@@ -282,8 +282,7 @@ fix and the run or test that covers it.
        the final database (integration notes, section 3.3).
      - ``make abstract-antenna-part`` and ``abstract-antenna-top``, and
        ``test-abstract-antenna``, which drops one gate load from the
-       hand sum and fails; the top's sign-off antenna check in runs
-       r15 and r16
+       hand sum and fails; the top's sign-off antenna check in run r15
    * - B2
      - The top's hooks rename ``repair_timing``, ``repair_design``,
        ``report_clock_skew``, ``repair_clock_inverters``,
@@ -305,8 +304,8 @@ fix and the run or test that covers it.
      - The SDC creates the forwarded clock at placement too, and only
        the clock-tree stage leaves it out until the tree is built. The
        placed-stage check stops the build again.
-     - ``make place-top`` in runs r15 and r16; the closing listing of
-       ``make signoff`` in r16
+     - ``make place-top`` in runs r15 and r16; the top's build step of
+       ``make signoff`` in r16, whose log holds no ``FAIL`` line
    * - B4
      - The testbench's multiplexer takes the first word after a reset
        before it counts its free places, so the two-cycle reset of
@@ -323,5 +322,7 @@ fix and the run or test that covers it.
        antenna deck gives them ratios of 212 to 1,131 against 200.
      - The top's last repair round sets a diode beside every top gate
        that a partition output feeds (run r14).
-     - the stricter reading of the deck on the top's GDS in r14 and r16
+     - the stricter reading of the deck on the top's GDS in r14 and in
+       r15's third build, after the last round gained the 10 um rule
+       (a net's one diode had left ``hold7012`` at 233 in r15)
 

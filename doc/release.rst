@@ -168,3 +168,105 @@ tools and the IHP SG13G2 kit in ``$PDK_ROOT``:
 (r13), most of it in the detailed routing of both levels. The
 partition's flow pins its thread count at seven and the top's at eight,
 so that the results repeat.
+
+
+6. Release 1.1
+==============
+
+Release 1.1 closes the open items of release 1.0 that a chip integrator
+or the next owner of the block meets first. It is not yet made. The
+design review (section 3, rows B1 to B5) gives each
+item with its failing case, fix and coverage.
+
+6.1 Changes
+-----------
+
+The following table gives the changes from release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Effect
+   * - Antenna figures in both abstracts
+     - Every signal pin carries ``ANTENNAGATEAREA`` and
+       ``ANTENNADIFFAREA`` (integration notes, section 3.3). The top's
+       sign-off checks the nets into ``frm_part``, and a chip can check
+       the nets into ``frm_top``.
+   * - The top's own steps named in the shared stages
+     - The shared stages call ``level_step`` where a level needs a step
+       of its own, and no OpenROAD command is renamed. The top's clock
+       tree and first repair round came out byte for byte as before
+       (run r15).
+   * - ``s_axi_aclk`` constrained at placement
+     - The top's placed-stage check passes and stops the build again.
+   * - Diodes behind the partition outputs
+     - Each top gate fed by a partition output has a diode on its net
+       (run r14), which clears the stricter reading of the kit's
+       antenna deck that marked 16 cells in release 1.0.
+   * - A buf_8 behind each delay cell that drives an output port
+     - Found by run r15, where such a cell drove 338 fF against its
+       300 fF limit.
+   * - The testbench's multiplexer counts its free places at the restart
+     - The put-back case fails both short multiplexer resets.
+
+The partition's layout is unchanged: its final DEF and netlist from
+run r16 are identical to release 1.0's, and its abstract differs only
+in the antenna lines. The top's layout changes from global
+route on, because the antenna repair reads the partition's figures.
+
+6.2 Hand-off contents
+---------------------
+
+The hand-off folder holds the files of section 2. Both LEF abstracts
+now carry the antenna figures.
+
+6.3 Open items
+--------------
+
+The following items of section 4 stand in release 1.1: the static IR
+drop at the top (0.963% against the 1% share, r15), the missing capture
+mode and test patterns, the setup loss of detailed route on the
+interleaver FIFO's bank 3, the top's cell count against the plan, the
+slip-buffer check and the surviving mutants, and the final stage's own
+timing report (STA-1650). The following are new.
+
+- The tree stage's hold repair, in a session of both corners, puts
+  delay cells on five ``s_axi_rdata`` ports whose hold sign-off reads
+  above +1.2 ns with them. The last round now drives those ports with a
+  buf_8, and the delay cells stay.
+- The stricter reading of the kit's antenna deck marks three top gates
+  in the GDS of r15's second build: two at cumulative ratios of 200.29
+  and 200.50 against 200, on nets that no partition drives, and the
+  delay cell ``hold7012`` at 233, on a net from a partition output whose
+  only diode stands beside another gate. The kit's own deck and
+  sign-off pass. The last round passed over every such net that had any
+  diode; the flow after the candidate sets a diode beside each gate that
+  has none within 10 um (run r15, section 9).
+- The partition's ``test_mode`` input drives no cell, because the
+  partition has no clock gate, so its abstract gives it no gate area.
+
+6.4 State
+---------
+
+Run r16 started the release run at commit 9350321. When these notes
+were written its partition build, top build and partition sign-off had
+passed (SIGNOFF PASS frm_part, 30 passed, with the lock compared), and
+the top's sign-off, the own checks, ``make handoff`` and ``signoff run
+--release`` had not ended. The top of that commit is r15's second
+build, which sign-off passed, but its GDS keeps ``hold7012`` at a ratio
+of 233 in the stricter antenna reading. Commit 54f8c3e adds the 10 um
+diode rule, and r15's third build on it passed sign-off with that gate
+clear. Release 1.1 is therefore to be made at main, with the commands
+of section 5.
+
+6.5 Rebuilding 1.0 and 1.1
+--------------------------
+
+Release 1.0 is rebuilt from a fresh clone of commit 2a5090c, and
+release 1.1 will be built from a fresh clone of its release commit,
+with the commands of section 5. The two
+commits read the same tools and kit, and their runs take about the
+same time.
+

@@ -61,6 +61,8 @@ r13      frm_top   sign-off (release) +0.325    0.000      +0.041  0         0  
 r14      frm_top   sign-off           +0.341    0.000      +0.044  0         0     753,949
 r15      frm_top   sign-off (first)   +0.262    0.000      +0.047  0         0     753,802
 r15      frm_top   sign-off           +0.256    0.000      +0.050  0         0     753,936
+r15      frm_top   sign-off (third)   +0.249    0.000      +0.047  0         0     753,930
+r16      frm_part  sign-off           +0.142    0.000      +0.083  0         0     452,816
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records
@@ -110,3 +112,6 @@ r15      frm_top   sign-off           +0.256    0.000      +0.050  0         0  
   ``s_axi_aclk`` constrained at placement; a delay cell found driving an
   output port over its capacitance limit, a buf_8 set behind each such
   cell, and the top's sign-off run passing.
+- ``r16_release_candidate.rst``: the release run at commit 9350321 from
+  an empty build folder, recorded up to the partition's sign-off, which
+  passed; the top's sign-off and the release steps had not ended.

@@ -203,3 +203,40 @@ This is not a release. The partition was not rebuilt in r15, the
 ``lock`` check had no lock folder beside the copy, and the scan shift,
 memory BIST and four-state checks of the final netlists were not run
 on this build. Run r16, the release run, covers them.
+
+9. Stricter antenna reading and a third build
+=============================================
+
+The stricter reading of the kit's antenna deck (``signoff help
+closing``) on the second build's GDS took 25 minutes and marked three
+gates, none of which sign-off's antenna check or the kit's own deck
+marks:
+
+=============================== ============== =========================
+Gate                            Ratio          Input nets
+=============================== ============== =========================
+``hold7012``                    233.27         ``part_evt_data[30]``
+``u_ilv/_11405_``               200.29         top cells only
+``u_ilv/write_entry[141]``      200.50         top cells only
+=============================== ============== =========================
+
+The last two stand under the 220 that the kit's reading allows, on nets
+that no partition drives. ``part_evt_data[30]`` comes from a partition
+output and had one diode, beside another of its gates, so the last
+round, which passed over every such net with any diode, gave
+``hold7012`` none. The round now sets a diode beside each gate that a
+partition output feeds unless a diode of the net stands within 10 um of
+it. A third build repeated the run from the last round with that rule
+at commit 54f8c3e::
+
+    Diodes behind partition outputs: 384
+
+The stricter reading of the third build's GDS (23 minutes) marked only
+the two gates under 220, and ``hold7012`` is clear. The top's sign-off
+run on the third build gave::
+
+    SIGNOFF PASS frm_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+with setup +0.249 ns at slow, hold +0.047 ns at fast, 753,930 um2 of
+standard cells, 34,273 placed cells, 3.186 m of wire, 0.963% of static
+drop and 241.21 mW.

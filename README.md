@@ -44,16 +44,26 @@ release 1.0 (doc/design_review.rst, rows B1 to B5):
 - The testbench's multiplexer counts its free places at the restart, so
   the put-back case fails both short resets of `test=addbus`.
 - The top's last repair round sets a diode beside every top gate fed by
-  a partition output (run r14), and a buf_8 behind each delay cell that
-  drives an output port (run r15).
+  a partition output (run r14; since commit 54f8c3e, unless a diode of
+  the net stands within 10 um of the gate), and a buf_8 behind each
+  delay cell that drives an output port (run r15).
 
 Run r15 built the top with these changes on release 1.0's partition
 (runs/r15_top_new_abstracts.rst). Its first sign-off run failed on one
 delay cell that drove an output port over its capacitance limit, and
 after the fix the top's sign-off run gave SIGNOFF PASS (30 passed;
 setup +0.256 ns, hold +0.050 ns), with flat timing and the top's own
-checks passing. Release 1.1 itself needs the release run from an empty
-build folder (run r16), whose state the table below gives.
+checks passing. A stricter reading of the kit's antenna deck then marked
+one delay cell fed by a partition output at a ratio of 233, whose net's
+only diode stood beside another gate; with the 10 um rule a third build
+cleared it and again gave SIGNOFF PASS (setup +0.249 ns, hold +0.047 ns).
+Release 1.1 itself needs the release run from an empty build folder.
+Run r16 was started at commit 9350321 and had not ended when these
+figures were written (runs/r16_release_candidate.rst): its partition
+build and sign-off passed (SIGNOFF PASS frm_part, 30 passed) and its top
+build passed, with the top's sign-off, the own checks, `make handoff`
+and `signoff run --release` still to come. That commit lacks the 10 um
+rule, so the next release run is made at main.
 
 ## Targets
 
@@ -93,11 +103,13 @@ run.
 | Release 1.0 | commit 2a5090c, run r13: `make signoff` from an empty build folder, SIGNOFF PASS at both levels, every own check passed; `make handoff`; `signoff run --release` SIGNOFF PASS at both levels |
 | Specification, interface, design review, integration notes, release notes | written (doc/) |
 | RTL | partition frozen at commit e25ef43; the top's interleaver changed after r10 (read stage, specification section 10.1) |
-| Testbench, 12 runs | all pass on the RTL and on the netlists, about 30 s of simulation; the one- and two-cycle multiplexer resets in `test=addbus` came after the release commit (commits 02398cf and 1b04356) and ran in CI, not in r13 |
-| Mutants and coverage | in CI, both levels above their bars |
+| Testbench, 12 runs | all pass on the RTL and on the netlists, about 30 s of simulation; the multiplexer counts its free places at the restart (commit ebffd0e), and the put-back case fails both short resets |
+| Mutants and coverage | in CI, both levels above their bars; the same survivors after the bench change |
 | Four-state reset check, scan shift, memory BIST on the final netlists | pass (r13) |
-| After the release | the testbench step above; diodes behind the partition outputs in the top's last repair round (commit 9894640, r14: top SIGNOFF PASS on r13's build redone from that round, stricter antenna reading clean), not yet in a release run |
-| Open | a release run with the diodes behind the partition outputs; the top's flow still renames OpenROAD's `repair_timing` to keep the core_clk and axi_clk crossings out of repair in sessions of two corners (runs/r11_top_timing_closure.rst, section 7); the rest is listed in doc/release.rst, section 4 |
+| After the release | antenna figures in both abstracts (504bd63), the top's flow in named steps and `s_axi_aclk` constrained at placement (3656c4b), the bench change (ebffd0e), the diodes behind the partition outputs (9894640, r14) and a buf_8 behind each delay cell that drives an output port (9350321); run r15: the top on these, SIGNOFF PASS, own checks passing |
+| After r15 | the 10 um diode rule (54f8c3e), r15's third build: top SIGNOFF PASS, stricter antenna reading clear of partition-fed gates |
+| Release 1.1 | not made: run r16 at commit 9350321 passed build-part, build-top and the partition's sign-off, and the rest had not ended; that commit lacks the 10 um diode rule |
+| Open | release 1.1 (a release run at main, then `make handoff` and `signoff run --release`); the rest is listed in doc/release.rst, sections 4 and 6.3 |
 
 signoff/pending is empty. The SDCs set no clock-path slew limit, so the
 project's own clock-slew check has nothing to judge. Sign-off's own
@@ -126,6 +138,7 @@ and calls it.
 | `make check-floorplan check-floorplan-top` | floorplan and scan targets |
 | `make scan-shift test-scan-shift` | shift simulation through every chain, and its self-test |
 | `make flat-timing tm2-spacing-top spares-part decap-part` (and the -top forms) | the project's own final-layout checks |
+| `make abstract-antenna-part abstract-antenna-top test-abstract-antenna` | the abstracts' antenna figures of one input and one output pin summed again from the kit's cell LEFs, and the same with one gate load dropped |
 | `make bist-netlist test-bist-netlist` | memory BIST on the final netlists from a random state and from reset, and the same with one macro's bit stuck |
 | `make test-checks` | each of those checks run on its bad input |
 | `make bench mutants coverage` | the bench's runs, mutants and coverage through `signoff` |
