@@ -239,4 +239,7 @@ run on the third build gave::
 
 with setup +0.249 ns at slow, hold +0.047 ns at fast, 753,930 um2 of
 standard cells, 34,273 placed cells, 3.186 m of wire, 0.963% of static
-drop and 241.21 mW.
+drop and 241.21 mW. Its own checks passed as in section 7: flat timing
++0.123 ns of setup at slow and +0.047 ns of hold at fast, decap 70.6%,
+the farthest flip-flop 122.2 um from a spare group, TopMetal2 spacing
+and the abstract's antenna figures.
