@@ -29,7 +29,19 @@ Step                 Result  Minutes
 build-part           PASS    59
 build-top            PASS    99
 signoff-part         PASS    17
+flat-timing          PASS    8
+tm2-spacing-part     PASS    0
+tm2-spacing-top      PASS    0
+spares-part          PASS    0
+spares-top           PASS    0
+decap-part           PASS    0
+decap-top            PASS    0
+abstract-antenna-... PASS    0
+xcheck               PASS    0
 ==================== ======= =======
+
+The row ``abstract-antenna-...`` stands for both levels' abstract
+checks, ``abstract-antenna-part`` and ``abstract-antenna-top``.
 
 The partition's sign-off run, with the lock compared, gave::
 
@@ -47,8 +59,10 @@ second build (5 port buffers, 383 diodes, 493 nets routed again).
 3. Not finished
 ===============
 
-The top's sign-off run and the own checks were still running when this
-record was written, and ``make handoff`` and ``signoff run --release``
+The top's sign-off run (22 checks passed, none failed so far) and the
+remaining own checks (the four-state check of the final netlists,
+memory BIST, scan shift and the floorplan checks) were still running
+when this record was written, and ``make handoff`` and ``signoff run --release``
 had not started, so release 1.1 is not made. The results stay in the
 run's build folder. Commit 9350321 also lacks the diode rule of commit
 54f8c3e (r15, section 9), so its top GDS keeps ``hold7012`` at a ratio
