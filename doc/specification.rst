@@ -1345,6 +1345,11 @@ the runs.
        end. Two E3 channels of one partition are fed in bursts and
        pauses, so that their S2 decisions change from one subframe to
        the next, and every set of C bits must match its own S bit.
+       One E3 channel with ``POINTER`` 746, whose S2 decision byte (C-3
+       column 18 of the first row) is the last byte of its frame, is
+       lifted above 84 bytes and loses frame in the idle byte times
+       before its next frame. That frame's first subframe must carry C2
+       bits 00000 and S2 as a one of the AIS (section 3.14).
    * - ``test=acquire``
      - Every channel starts from a random bit offset with random
        payload. The mean acquisition time must meet section 3.7 and is

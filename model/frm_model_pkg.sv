@@ -622,6 +622,7 @@ package frm_model_pkg;
     longint     rows;
     longint     stuffed_rows;
     longint     ais_rows;
+    longint     ais_second;   // of the AIS rows, E3 S2 opportunities
 
     function new();
       name          = "demapper";
@@ -632,6 +633,7 @@ package frm_model_pkg;
       rows         = 0;
       stuffed_rows = 0;
       ais_rows     = 0;
+      ais_second   = 0;
       restart();
     endfunction
 
@@ -809,6 +811,8 @@ package frm_model_pkg;
       end
       if (ones_run >= AIS_RUN_BITS) begin
         ais_rows++;
+        if (e3 && opportunity == 1)
+          ais_second++;
         if (!value)
           problem($sformatf("row %0d column %0d: data opportunity is 0 after all-ones information bits, with C bits 00000",
                             row_index + 1, column));

@@ -1866,6 +1866,51 @@ module frm_tb;
     wait_cycles(FRAME_CYCLES);
   endtask
 
+  // With POINTER 746, C-3 column 18 of the first subframe's first row,
+  // where S2 is decided, is the last byte of each TUG-3 frame of the
+  // channel (byte 773), and C-3 column 19 is byte 1 of the next frame. The
+  // channel loses frame in the idle byte times between, after its buffer
+  // was lifted above 84 bytes. The decision taken at column 18 is data and
+  // holds (specification, stuffing, buffer start and AIS), so the next
+  // frame's first subframe carries C2 bits 00000 and S2 as a one of the AIS.
+  localparam int GAP_CHANNEL     = 2 * CHANNELS + 1;
+  localparam int GAP_POINTER     = VC3_BYTES - 1 - 18;
+  localparam int GAP_LAST_BYTE   = TUG3_COLUMNS * 9 - 1;
+  localparam int GAP_BURST       = 150;
+  localparam int GAP_LOSS_AFTER  = 150;
+
+  // Egress byte k of channel c leaves EGRESS_DELAY + 21k + c cycles after
+  // the frame pulse (see losses_in_row), and byte 1 of the next frame about
+  // 400 cycles after byte 773, so a loss of frame 150 cycles after byte 773
+  // leaves is clear of both passes.
+  task automatic loss_after_second_decision();
+    int     g;
+    longint ais_before;
+    longint last_byte;
+
+    g = GAP_CHANNEL;
+    channel[g].payload.strict = 0;
+    ais_before = channel[g].demap.ais_second;
+    interval[g] = 5.0;
+    wait_cycles(GAP_BURST);
+    interval[g] = line_interval(g);
+
+    last_byte = pulse_cycle[0] + longint'(EGRESS_DELAY + BYTE_CYCLES * GAP_LAST_BYTE + g % CHANNELS);
+    while (last_byte < cycle + LOSS_DELAY + LOSS_LEAD)
+      last_byte += FRAME_CYCLES;
+    while (cycle < last_byte + GAP_LOSS_AFTER - LOSS_DELAY - LOSS_LEAD)
+      wait_cycles(1);
+    early[g] = 3;
+
+    // The next frame reaches the model once it is complete on the add bus
+    wait_cycles(2 * FRAME_CYCLES + 1000);
+    $display("channel %0d: %0d subframes with S2 in AIS after a loss of frame between frames",
+             g, channel[g].demap.ais_second - ais_before);
+    if (channel[g].demap.ais_second == ais_before)
+      fail($sformatf("channel %0d: no subframe after a loss of frame between frames carried S2 as data, decided at C-3 column 18 with the buffer above 84 bytes",
+                     g));
+  endtask
+
   // E3 channels mixed with DS3, end to end, with FAS and A-bit errors
   task automatic test_e3();
       logic [47:0] mask;
@@ -1879,8 +1924,12 @@ module frm_tb;
     payload_mask = all_mask();
     for (int g = 0; g < ALL_CHANNELS; g++) begin
       bit mode_e3;
+      int pointer;
       mode_e3 = (g < 2 * CHANNELS) || (g % CHANNELS < CHANNELS / 2);
-      prepare_channel(g, mode_e3, PAYLOAD_RANDOM, random.below(mode_e3 ? VC3_BYTES : DS3_BYTES));
+      pointer = random.below(mode_e3 ? VC3_BYTES : DS3_BYTES);
+      if (g == GAP_CHANNEL)
+        pointer = GAP_POINTER;
+      prepare_channel(g, mode_e3, PAYLOAD_RANDOM, pointer);
     end
     for (int g = 0; g < 4; g++)
       payload_mask[g] = 0;
@@ -1938,7 +1987,13 @@ module frm_tb;
       expect_model_counters(g);
     end
 
-    swing_second_decisions();
+    // Channel GAP_CHANNEL loses frame and is left out of the last payload
+    // comparison
+    payload_mask[GAP_CHANNEL] = 0;
+    fork
+      swing_second_decisions();
+      loss_after_second_decision();
+    join
     wait_compared(payload_mask, 4000, 60000);
     standard_result(STANDARD_E3, 4000);
     standard_result(STANDARD_DS3, 4000);
