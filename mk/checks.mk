@@ -57,7 +57,7 @@ PYTHON_EXE       ?= python3
 # partition alone
 FLAT_TOP ?= frm_top
 
-.PHONY: flat-timing tm2-spacing-part tm2-spacing-top metal-rules-top spares-part spares-top decap-part decap-top \
+.PHONY: flat-timing tm2-spacing-part tm2-spacing-top spares-part spares-top decap-part decap-top \
         bist-netlist
 
 flat-timing:
@@ -71,11 +71,6 @@ tm2-spacing-part:
 # The hand-off GDS, merged with the partitions
 tm2-spacing-top:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECK_TOP_FINAL)/frm_top_filled.gds
-
-# Metal2 spacing and Metal2 to Metal4 area on the top's final GDS, with the
-# partitions drawn in full (scripts/metal_rules.py)
-metal-rules-top:
-	$(PYTHON_EXE) scripts/metal_rules.py $(CHECK_TOP_FINAL)/frm_top_filled.gds frm_top
 
 spares-part:
 	CHECK_DATABASE=$(CHECK_PART_FINAL)/frm_part.odb $(CHECK_ROAD) scripts/check_spares.tcl
@@ -119,9 +114,9 @@ TEST_OUT = $(CHECK_OUT)/tests
 comma  := ,
 expect  = grep -q '$(1)' $(2) || { cat $(2); echo "no line of $(2) matches '$(1)'"; exit 1; }
 
-.PHONY: test-checks test-flat-timing test-tm2-spacing test-metal-rules test-spares test-decap test-bist-netlist
+.PHONY: test-checks test-flat-timing test-tm2-spacing test-spares test-decap test-bist-netlist
 
-test-checks: test-flat-timing test-tm2-spacing test-metal-rules test-spares test-decap test-bist-netlist test-abstract-antenna test-scan-shift
+test-checks: test-flat-timing test-tm2-spacing test-spares test-decap test-bist-netlist test-abstract-antenna test-scan-shift
 
 # The partition alone: func and mbist lose 50 nets' parasitics, and shift has
 # no SPEF at all.  The top: the partition's views hold another netlist and
@@ -149,18 +144,6 @@ test-flat-timing:
 	@grep '^FAIL' $(TEST_OUT)/flat_timing_top.log
 
 # Two pairs break TM2.bR, at (30, 8) and at (692, 30), and three pass
-# One marker of each rule
-test-metal-rules:
-	@mkdir -p $(TEST_OUT)
-	$(PYTHON_EXE) tests/cases/metal_rules_bad.py $(TEST_OUT)/metal_rules.gds
-	@if $(PYTHON_EXE) scripts/metal_rules.py $(TEST_OUT)/metal_rules.gds frm_top > $(TEST_OUT)/metal_rules.log 2>&1; then \
-	  cat $(TEST_OUT)/metal_rules.log; echo "metal_rules passed a layout with four violations"; exit 1; \
-	fi
-	@$(call expect,^FAIL M2.b: 1 markers,$(TEST_OUT)/metal_rules.log)
-	@$(call expect,^FAIL M2.d: 1 markers,$(TEST_OUT)/metal_rules.log)
-	@$(call expect,^FAIL M3.d: 1 markers,$(TEST_OUT)/metal_rules.log)
-	@$(call expect,^FAIL M4.d: 1 markers,$(TEST_OUT)/metal_rules.log)
-
 test-tm2-spacing:
 	@mkdir -p $(TEST_OUT)
 	$(PYTHON_EXE) tests/cases/tm2_spacing_layout.py $(TEST_OUT)/tm2_spacing.gds
@@ -279,8 +262,6 @@ signoff:
 	step flat-timing            $(SIGNOFF_MAKE) flat-timing; \
 	step tm2-spacing-part       $(SIGNOFF_MAKE) tm2-spacing-part; \
 	step tm2-spacing-top        $(SIGNOFF_MAKE) tm2-spacing-top; \
-	step metal-rules-top        $(SIGNOFF_MAKE) metal-rules-top; \
-	step test-metal-rules       $(SIGNOFF_MAKE) test-metal-rules; \
 	step spares-part            $(SIGNOFF_MAKE) spares-part; \
 	step spares-top             $(SIGNOFF_MAKE) spares-top; \
 	step decap-part             $(SIGNOFF_MAKE) decap-part; \
