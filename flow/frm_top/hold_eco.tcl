@@ -159,6 +159,7 @@ foreach mode {func shift} {
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_reach  [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
 set fed_gates    {}
+set diode_pairs  {}
 foreach part [$block getInsts] {
   if {[[$part getMaster] getName] ne "frm_part"} {
     continue
@@ -200,6 +201,7 @@ foreach part [$block getInsts] {
       $diode setPlacementStatus PLACED
       lappend diodes [list $gate_x $gate_y]
       lappend fed_gates $gate
+      lappend diode_pairs $gate $diode
     }
   }
 }
@@ -248,6 +250,59 @@ foreach inst [$block getInsts] {
 }
 level_step before_legalize
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
+
+# A diode that legalization set beyond reach of its gate leaves the gate's
+# lower wires unprotected: in r18 hold7006, a delay cell among other delay
+# cells, kept a Metal3 ratio of 289.95 against 200 with its diode 27 um
+# away, through every antenna round. Such a gate moves, with its diode
+# beside it, to the nearest place with room for both. The place is found by
+# legalizing a buf_8 (6.24 um, wider than any delay cell and a diode
+# together) at the gate with every other cell held, and the buf_8 is then
+# removed.
+set pair_master [[ord::get_db] findMaster sg13g2_buf_8]
+set held        {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set moved_pairs 0
+foreach {gate diode} $diode_pairs {
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [$diode getLocation] diode_x diode_y
+  if {abs($diode_x - $gate_x) + abs($diode_y - $gate_y) <= $diode_reach} {
+    continue
+  }
+  if {[[$gate getMaster] getWidth] + [$diode_master getWidth] > [$pair_master getWidth]} {
+    puts "Gate [$gate getName] is too wide to move beside its diode, which stays where it is"
+    continue
+  }
+  set place [odb::dbInst_create $block $pair_master diode_pair_place]
+  $place setLocation $gate_x $gate_y
+  $place setPlacementStatus PLACED
+  detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)
+  lassign [$place getLocation] place_x place_y
+  set orient [$place getOrient]
+  odb::dbInst_destroy $place
+  set gate_width [[$gate getMaster] getWidth]
+  foreach {inst x} [list $gate $place_x $diode [expr {$place_x + $gate_width}]] {
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $place_y
+    $inst setPlacementStatus LOCKED
+  }
+  puts "Gate [$gate getName] and its diode moved beside each other, [format %.2f [ord::dbu_to_microns [expr {abs($place_x - $gate_x) + abs($place_y - $gate_y)}]]] um from the gate's place"
+  incr moved_pairs
+}
+puts "Gates moved beside their diodes: $moved_pairs"
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach {gate diode} $diode_pairs {
+  $gate setPlacementStatus PLACED
+  $diode setPlacementStatus PLACED
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
