@@ -379,11 +379,12 @@ The following table gives what was run on each hand-off view.
        stricter reading of it (r13)
    * - Netlists
      - sign-off equivalence against the RTL (scan_en at 0), gate-level
-       bench runs, the four-state reset check and memory BIST of all 14
-       macros (r13, r17); the scan shift through every chain, which
-       ``make signoff`` runs on these netlists (r17; in r13 it shifted
-       netlists written at detailed placement); the netlists without
-       physical cells were linked and timed only
+       bench runs and memory BIST of all 14 macros (r13, r17, r18); the
+       four-state reset check (r13, r17; on r18's netlists it fails on
+       ``scan_out``, see the README); the scan shift through every chain,
+       which ``make signoff`` runs on these netlists (r17, r18; in r13 it
+       shifted netlists written at detailed placement); the netlists
+       without physical cells were linked and timed only
    * - LEF abstracts and Liberty views
      - the top's sign-off timing reads the partition's views; flat timing
        of both netlists with SPEF checks them (r13). The top's own views

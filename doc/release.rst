@@ -255,8 +255,8 @@ Release 1.1 is not made. Run r16 started its release run at commit
 the datapath mends of the design review's rows C1 to C5, which change
 the RTL of both levels, so the next release is made at a commit that
 holds them, after a layout of that RTL from synthesis gives SIGNOFF
-PASS at both levels (the README gives the state of run r17, the first
-layout with the mends).
+PASS at both levels (the README gives the state of run r18, the layout
+of main's RTL).
 
 6.5 Rebuilding 1.0 and 1.1
 --------------------------

@@ -65,6 +65,9 @@ r15      frm_top   sign-off (third)   +0.249    0.000      +0.047  0         0  
 r16      frm_part  sign-off           +0.142    0.000      +0.083  0         0     452,816
 r17      frm_part  sign-off           +0.304    0.000      +0.079  0         0     455,387
 r17      frm_top   timing groups      +0.223    0.000      +0.048  0         \-    755,337
+r18      frm_part  sign-off           +0.237    0.000      +0.061  0         0     456,873
+r18      frm_top   sign-off (first)   +0.311    0.000      +0.051  0         0     757,058
+r18b     frm_top   sign-off           +0.304    0.000      +0.047  0         0     757,020
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records
@@ -122,3 +125,8 @@ r17      frm_top   timing groups      +0.223    0.000      +0.048  0         \- 
   at both levels and the scan shift of the final netlists; the
   partition's mutant draw put in the pending list, and the four-state
   check's failure that changed the hunter after the layout.
+- ``r18_main_layout.rst``: main's RTL laid out at both levels, the
+  partition signed off with the extra rules and its mutant draw at 26 of
+  30; the top's first pass failing one antenna net whose diode the last
+  round had set 27 um from its gate, the round's move of such gates
+  beside their diodes, and the top's second pass (r18b).

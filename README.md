@@ -13,7 +13,7 @@ with stuff control from the buffer fill. The top holds the AXI4-Lite
 register file, the error counters, the credit-based add-bus interleaver,
 the 72-bit through bus and the memory BIST controller.
 
-![frm_top final layout, run r17](runs/images/r17_top_final.png)
+![frm_top final layout, run r18b](runs/images/r18_top_final.png)
 
 ## State
 
@@ -42,46 +42,51 @@ failed before the mend:
   the channel's first lap, and the slip macros clear their channels in
   turn.
 
-`make signoff` now shifts the final netlists through every chain and
-runs the kit's extra DRC rules on both levels' GDS. Run r17 laid both
-levels out again from synthesis at commit 40eaa33
-(runs/r17_datapath_mends.rst). Commit 4a229bf then changed the hunter
-once more (its first lap reads nothing from the macro, which the
-four-state check needed), so main's RTL has not been laid out, and
-neither level is signed off at main.
+`make signoff` shifts the final netlists through every chain and runs
+the kit's extra DRC rules on both levels' GDS. Run r18
+(runs/r18_main_layout.rst) laid out main's RTL. The partition is signed
+off: SIGNOFF PASS frm_part (30 passed, the extra rules included) at
+commit c562e0c, whose build inputs are those of main. The top's first
+pass failed only its antenna check, on one net whose diode the last
+repair round had set 27 um from its gate. Commit c0fa149 moves such a
+gate beside its diode, and the top's last round and later stages were
+run again at that commit (r18b): SIGNOFF PASS frm_top (31 passed, the
+extra rules included). Every own check of `make signoff` passes at both
+levels but the four-state check of the final netlists (status below).
 
 ## Targets
 
 The following table gives the specification's targets against the
-measured results. Partition rows come from run r17 (commit 40eaa33),
-and top rows from the run that each row names.
+measured results. Partition rows come from run r18 (commit c562e0c),
+top rows from its second pass r18b (commit c0fa149), and other rows
+from the run that each row names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, partition | 7.5188 ns, no negative slack | setup +0.304 ns, hold +0.079 ns (fast), every mode | r17 sign-off |
-| Core clock at slow, top | 7.5188 ns, no negative slack | setup +0.223 ns in func and mbist; hold +0.048 ns at fast | r17 sign-off timing groups |
-| Flat timing of the whole chip | no negative slack | setup +0.014 ns, hold +0.048 ns (fast), every mode at slow and fast | r17 |
-| Partition cells (no buffers, ties) | 17,000 planned, 34,000 ceiling | 18,056 (synthesized 19,843 with buffers) | r17 sign-off |
-| Top own cells (no buffers, ties) | 13,000 planned, 26,000 ceiling | 20,244 (22,353 with buffers) | r17 sign-off timing groups |
-| Partition utilization, aspect | 52%, 1.5:1 | 52.25% placed, 58.81% final; 1.500 | r04, r17 |
+| Core clock at slow, 1.08 V, 125 C, partition | 7.5188 ns, no negative slack | setup +0.237 ns, hold +0.061 ns (fast), every mode | r18 sign-off |
+| Core clock at slow, top | 7.5188 ns, no negative slack | setup +0.304 ns in func and mbist; hold +0.047 ns at fast | r18b sign-off |
+| Flat timing of the whole chip | no negative slack | setup +0.030 ns, hold +0.047 ns (fast), every mode at slow and fast | r18b |
+| Partition cells (no buffers, ties) | 17,000 planned, 34,000 ceiling | 18,150 (synthesized 19,939 with buffers) | r18 sign-off |
+| Top own cells (no buffers, ties) | 13,000 planned, 26,000 ceiling | 20,244 (22,353 with buffers) | r18b sign-off |
+| Partition utilization, aspect | 52%, 1.5:1 | 52.25% placed, 58.93% final; 1.500 | r04, r18 |
 | Channels between partitions | at most 60 um | 60.00 um | r04, r13 |
 | Scan chains | about 500 flip-flops at most | partition 318 to 319, top 459 or 460, thru chain 146 | r04, r07 |
-| Egress load, all channels DS3 | at most 60%, 4.65 to 5.0% a channel | 42.388%, 4.71% a channel | r17 sign-off (bench, workload) |
-| Mean DS3 acquisition | under 24,280 bits | 16,431 bits | r17 sign-off (bench, acquire) |
+| Egress load, all channels DS3 | at most 60%, 4.65 to 5.0% a channel | 42.388%, 4.71% a channel | r18 sign-off (bench, workload) |
+| Mean DS3 acquisition | under 24,280 bits | 16,431 bits | r18 sign-off (bench, acquire) |
 | Repeating payload 0xFFFF0000 | frames within 1,060,000 bits | 918,544 to 1,004,224 bits | bench, pattern |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 83.3% (miss, signoff/pending), 95% | CI at main |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 86.7%, 80% | CI at main |
-| Coverage, lines and branches | 90% each | partition 99.03%, 98.64%; top 98.56%, 97.42% | CI at main |
-| Static IR drop at full load | 0.6% partition, 1.0% top | partition 0.574%; top 0.984% (worst rail) | r17 sign-off |
-| Spare cells | 1.5% of cell area, every flop within 150 um | partition 2.01%, 127.2 um; top 1.68%, 118.7 um | r17 |
-| Decap | 60% of the row space left after routing | partition 75.2%; top 68.6% | r17 |
-| DRC, LVS, antennas | clean, with the kit's extra rules | partition DRC with the extra rules, LVS and antennas clean; top LVS and antennas clean, its DRC with the extra rules not finished at this commit | r17 sign-off |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | none under 5 um over 50 um in the top's final GDS (305 lines wider than 5 um) | r17 |
-| Slew, capacitance, fanout | the kit's limits | met at both levels | r17 sign-off |
-| Memory BIST on the final netlists | all 14 macros pass | 14 of 14 from a random state and from reset | r17 |
-| Scan shift through every chain of the final netlists | every chain its stitched length | every chain of both final netlists (12 and 62 chains), with the check of commit 27d99f0 | r17 |
-| Clock gating throughout | each register group with a shared enable behind a clock gate | miss: only the top's interleaver and AXI divider are gated. The partitions' flip-flops (3,839 each), mostly per-channel state written only in its channel's slot, are clocked in every cycle. Gating them changes every partition unit and the partition's clock tree, and is not in this layout | r17 |
-| Power, full load | | partition 49.58 mW; whole chip 243.13 mW | r17 sign-off |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 86.7%, 95% | r18 sign-off, CI at main |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 86.7%, 85% | r18b sign-off |
+| Coverage, lines and branches | 90% each | partition 99.03%, 98.64%; top 98.56%, 97.42% | r18 sign-off, r18b sign-off |
+| Static IR drop at full load | 0.6% partition, 1.0% top | partition 0.174%; top 0.981% (worst rail) | r18 sign-off, r18b sign-off |
+| Spare cells | 1.5% of cell area, every flop within 150 um | partition 2.08%, 121.7 um; top 1.67%, 118.7 um | r18, r18b |
+| Decap | 60% of the row space left after routing | partition 75.2%; top 69.3% | r18, r18b |
+| DRC, LVS, antennas | clean, with the kit's extra rules | DRC with the extra rules, LVS and antennas clean at both levels | r18 sign-off, r18b sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | none under 5 um over 50 um in the top's final GDS (305 lines wider than 5 um) | r18b |
+| Slew, capacitance, fanout | the kit's limits | met at both levels | r18 sign-off, r18b sign-off |
+| Memory BIST on the final netlists | all 14 macros pass | 14 of 14 from a random state and from reset | r18b |
+| Scan shift through every chain of the final netlists | every chain its stitched length | every chain of both final netlists (12 and 62 chains) | r18, r18b |
+| Clock gating throughout | each register group with a shared enable behind a clock gate | miss: only the top's interleaver and AXI divider are gated. The partitions' flip-flops (3,839 each), mostly per-channel state written only in its channel's slot, are clocked in every cycle. Gating them changes every partition unit and the partition's clock tree, and is not in this layout | r18 |
+| Power, full load | | partition 49.89 mW; whole chip 244.83 mW | r18 sign-off, r18b sign-off |
 
 ## Status
 
@@ -89,15 +94,15 @@ and top rows from the run that each row names.
 |---|---|
 | Release 1.0 | commit 2a5090c, run r13: `make signoff` from an empty build folder, SIGNOFF PASS at both levels, every own check passed; `make handoff`; `signoff run --release` SIGNOFF PASS at both levels |
 | Release 1.1 | not made; its changes are on main (antenna figures in both abstracts, the top's flow in named steps, `s_axi_aclk` constrained at placement, the bench's multiplexer, the diodes behind partition outputs and the output-port buffers) |
-| Datapath mends | on main, with their checks in the testbench (rows C1 to C5 of the design review) |
-| Layout | run r17 at commit 40eaa33: both levels built; the partition's whole sign-off run OPEN (only its mutant draw, which is pending); the top's whole sign-off run had passed 24 checks, LVS, equivalence, crossings, timing, IR and the bench among them, and its DRC with the extra rules, gate-level runs, mutants and levels had not ended at this commit; flat timing, spares, decap, TM2 spacing, the abstracts' antenna figures, memory BIST and the scan shift pass; the four-state check fails on that RTL. Main's RTL (4a229bf and later) is not laid out |
-| Testbench, 12 runs | all pass on main's RTL, about 35 s of simulation in CI |
-| Mutants and coverage | in CI; the partition's draw at 25 of 30 stands in signoff/pending |
-| Four-state reset check | passes on main's RTL in CI; failed on 19deeee (the hunt macro read before it was written), which the r17 layout holds |
-| Open | a layout of main's RTL from synthesis and its sign-off at both levels; the partition's mutant draw; clock gating in the partitions; release 1.1; the rest is listed in doc/release.rst, sections 4 and 6.3 |
-| Known weaknesses | the E3 subframe layout was typed from a reproduction of the G.707 figure, not from the Recommendation itself; a word dropped at a full interleaver FIFO can still be a frame's `add_sof` word, and the rest of that frame then goes out without it; the spacing-violation rewrite under full-rate ingress is stated (five cycles) but not tested |
+| Datapath mends | on main, with their checks in the testbench (rows C1 to C5 of the design review), laid out in r18 |
+| Layout | run r18: both levels of main's RTL built; partition SIGNOFF PASS (30 passed) at commit c562e0c; top first pass SIGNOFF FAIL on one antenna net (30 passed), mended by commit c0fa149; second pass r18b at commit c0fa149: SIGNOFF PASS (31 passed); every own check passes at both levels but the four-state check of the final netlists |
+| Testbench, 12 runs | all pass on main's RTL, 26 to 33 s of simulation together (r18 sign-off runs, CI) |
+| Mutants and coverage | in CI and in both sign-off runs; the partition's draw catches 26 of 30 since test=e3 checks the E3 S2 decision byte |
+| Four-state reset check | passes on main's RTL (CI, r18); fails on r18's final netlists, where `scan_out` shows a BIST flop that loads the slip macro's unread output (runs/r18_main_layout.rst, section 7) |
+| Open | the four-state check on the final netlists; clock gating in the partitions; release 1.1; the rest is listed in doc/release.rst, sections 4 and 6.3 |
+| Known weaknesses | the E3 subframe layout was typed from a reproduction of the G.707 figure, not from the Recommendation itself; a word dropped at a full interleaver FIFO can still be a frame's `add_sof` word, and the rest of that frame then goes out without it; the spacing-violation rewrite under full-rate ingress is stated (five cycles) but not tested; the top's last round moved 165 delay cells fed by partition outputs up to 113 um to sit beside their diodes (r18b), and ten gates too wide for the move keep a diode that may stand farther than 10 um; the partition's static drop moved between 0.174% and 0.574% over r13, r17 and r18 with the same grid, untraced |
 
-signoff/pending holds one row, the partition's mutant draw. The SDCs set
+signoff/pending is empty. The SDCs set
 no clock-path slew limit, so the project's own clock-slew check has
 nothing to judge.
 
