@@ -102,7 +102,8 @@ from the run that each row names.
 | Open | the four-state check on the final netlists; clock gating in the partitions; release 1.1; the rest is listed in doc/release.rst, sections 4 and 6.3 |
 | Known weaknesses | the E3 subframe layout was typed from a reproduction of the G.707 figure, not from the Recommendation itself; a word dropped at a full interleaver FIFO can still be a frame's `add_sof` word, and the rest of that frame then goes out without it; the spacing-violation rewrite under full-rate ingress is stated (five cycles) but not tested; the top's last round moved 165 delay cells fed by partition outputs up to 113 um to sit beside their diodes (r18b), and ten gates too wide for the move keep a diode that may stand farther than 10 um; the partition's static drop moved between 0.174% and 0.574% over r13, r17 and r18 with the same grid, untraced |
 
-signoff/pending is empty. The SDCs set
+signoff/pending holds one row, under the project's own key reset_x:
+the four-state check of the final netlists. The SDCs set
 no clock-path slew limit, so the project's own clock-slew check has
 nothing to judge.
 
