@@ -53,6 +53,8 @@ gate beside its diode, and the top's last round and later stages were
 run again at that commit (r18b): SIGNOFF PASS frm_top (31 passed, the
 extra rules included). Every own check of `make signoff` passes at both
 levels but the four-state check of the final netlists (status below).
+No ECO script or patch is tied to one layout: every repair round,
+c0fa149's included, is a stage of the flow that make runs.
 
 ## Targets
 
