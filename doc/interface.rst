@@ -264,7 +264,11 @@ disabled or initialized again or ``add_frame`` came early, ends without
 its unfinished last word, and the channel's next frame starts with
 ``add_sof``. The information bits in the bytes of that word are lost,
 at most 24 line bits, and after an early ``add_frame`` the information
-bits of the next frame continue from the line bit after them. The
+bits of the next frame continue from the line bit after them. A word
+that the interleaver drops because its FIFO is full (ILV_DROP) ends its
+frame as well. The rest of that frame is not sent, so a frame whose
+``add_sof`` word is dropped is not sent at all, and the channel's next
+frame starts with ``add_sof``. The
 receiver must therefore take every ``add_sof`` as the start of a new
 frame, whatever its count. The frame content is given in
 the specification, sections on DS3 and E3 mapping.

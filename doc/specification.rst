@@ -575,7 +575,11 @@ time of 21 cycles serves any accepted channel count.
 A disabled or initializing channel sends nothing. A channel starts
 sending at the first ``egr_frame`` pulse after its initialization, and
 then sends its frame every 125 us whether it is in frame or not. A
-channel that is disabled stops at once, in mid-frame if need be.
+channel that is disabled stops at once, in mid-frame if need be. A byte
+of the channel that is already in the mapper's pipeline in the cycle in
+which the channel is disabled or starts its initialization is dropped
+there, so it does not leave the partition and writes none of the
+channel's state, its path parity included.
 
 The mapper writes a channel's bit cache and bit count back ten cycles
 after the channel's slot and reads the count four cycles after its
@@ -754,7 +758,10 @@ frame is therefore 196 words and an E3 frame 194 words.
 Completed words wait in one word FIFO of 64 words for all 36 channels,
 in order of completion, so the words of one channel stay in order. If
 the FIFO is full, a completed word is dropped and the sticky status bit
-ILV_DROP is set. A frame that is cut short (by a channel disable or an
+ILV_DROP is set. The dropped word ends its frame: the channel's later
+bytes are dropped up to its next frame start, so the frame is sent only
+up to the word before the dropped one, and a frame whose first word is
+dropped is not sent at all. A frame that is cut short (by a channel disable or an
 early frame pulse) loses its unfinished last word, because the next
 frame of the channel opens a new word. While ``add_ready`` is low the
 packing state and the FIFO are emptied and every egress byte is
@@ -765,10 +772,11 @@ The partitions start a channel's frames as soon as its initialization
 ends (section 4.6), so after a core reset or BIST a channel can be in
 mid-frame when the interleaver takes bytes again. The interleaver
 therefore keeps one bit per channel that is set by a frame start taken
-with CORE_READY high and cleared while CORE_READY is low. Bytes of a
-channel without it are dropped up to its next frame start, so a frame
-whose first byte was discarded is not sent at all, and each channel's
-first word after ``add_ready`` rises has ``add_sof`` high.
+with CORE_READY high, and cleared while CORE_READY is low and by a word
+of the channel that the FIFO drops. Bytes of a channel without it are
+dropped up to its next frame start, so a frame whose first byte was
+discarded is not sent at all, and each channel's first word after
+``add_ready`` rises has ``add_sof`` high.
 
 The FIFO is built as four banks of 16 rows. A word is sent in two
 cycles. In the first, each bank's row at the read pointer's row bits is

@@ -31,9 +31,13 @@ module frm_bist
 
   // Read data
   input  logic [31:0] hunt_a_dout,
+  input  logic        hunt_a_fresh,
   input  logic [31:0] hunt_b_dout,
+  input  logic        hunt_b_fresh,
   input  logic [31:0] slip0_a_dout,
+  input  logic        slip0_a_fresh,
   input  logic [31:0] slip1_a_dout,
+  input  logic        slip1_a_fresh,
   input  logic [31:0] slip0_b_word,
   input  logic [31:0] slip1_b_word
 );
@@ -232,7 +236,9 @@ module frm_bist
   assign check_issue = operate && step_read;
   assign check_value = read_value;
 
-  // Read data registered from the macros
+  // Read data registered from the macros, each in the cycle after a read of
+  // its port, so that a register holds its reset value until that port's
+  // first read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hunt_a_word  <= '0;
@@ -240,10 +246,18 @@ module frm_bist
       slip0_a_word <= '0;
       slip1_a_word <= '0;
     end else begin
-      hunt_a_word  <= hunt_a_dout;
-      hunt_b_word  <= hunt_b_dout;
-      slip0_a_word <= slip0_a_dout;
-      slip1_a_word <= slip1_a_dout;
+      if (hunt_a_fresh) begin
+        hunt_a_word <= hunt_a_dout;
+      end
+      if (hunt_b_fresh) begin
+        hunt_b_word <= hunt_b_dout;
+      end
+      if (slip0_a_fresh) begin
+        slip0_a_word <= slip0_a_dout;
+      end
+      if (slip1_a_fresh) begin
+        slip1_a_word <= slip1_a_dout;
+      end
     end
   end
 

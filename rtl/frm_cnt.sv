@@ -106,6 +106,7 @@ module frm_cnt
     logic [3:0]              ram_lanes;
     logic [63:0]             ram_bm;
     logic [63:0]             ram_dout;
+    logic                    ram_fresh;
     logic [63:0]             ram_q;
 
     logic                    men_next;
@@ -303,6 +304,7 @@ module frm_cnt
 
     frm_sram_1p u_ram (
       .clk       (clk),
+      .rst_n     (rst_n),
       .men       (ram_men),
       .wen       (ram_wen),
       .ren       (ram_ren),
@@ -310,6 +312,7 @@ module frm_cnt
       .din       (ram_din),
       .bm        (ram_bm),
       .dout      (ram_dout),
+      .fresh     (ram_fresh),
       .bist_en   (bist_en),
       .bist_men  (bist_men),
       .bist_wen  (bist_wen),
@@ -319,11 +322,12 @@ module frm_cnt
       .bist_bm   ('1)
     );
 
-    // Read data straight into a register, every cycle
+    // Read data straight into a register, in the cycle after each read, so
+    // that the register holds its reset value until the macro's first read
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         ram_q <= '0;
-      end else begin
+      end else if (ram_fresh) begin
         ram_q <= ram_dout;
       end
     end

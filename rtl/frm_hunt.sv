@@ -37,6 +37,7 @@ module frm_hunt
   output logic                ram_b_ren,
   output logic [7:0]          ram_b_addr,
   input  logic [31:0]         ram_b_dout,
+  input  logic                ram_b_fresh,
 
   // Candidates to the monitor
   output logic                hunt_valid,
@@ -232,7 +233,6 @@ module frm_hunt
       s3_chan    <= '0;
       s3_data    <= '0;
       s3_addr    <= '0;
-      s3_word    <= '0;
     end else begin
       s2_valid   <= s1_valid;
       s2_spacing <= s1_spacing;
@@ -250,7 +250,16 @@ module frm_hunt
       s3_chan    <= s2_chan;
       s3_data    <= s2_data;
       s3_addr    <= s2_addr;
-      s3_word    <= ram_b_dout;
+    end
+  end
+
+  // Port B's read data, loaded in the cycle after each read of the port, so
+  // that the register holds its reset value until the port's first read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_word <= '0;
+    end else if (ram_b_fresh) begin
+      s3_word <= ram_b_dout;
     end
   end
 

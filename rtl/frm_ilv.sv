@@ -61,7 +61,10 @@ module frm_ilv
   logic [PARTS-1:0]    done_valid;
   logic [31:0]         done_data   [PARTS];
   logic [GCHAN_W-1:0]  done_chan   [PARTS];
+  logic [CHAN_W-1:0]   done_local  [PARTS];
   logic [PARTS-1:0]    done_sof;
+  logic [PARTS-1:0]    lost;
+  logic [PARTS-1:0]    lost_now;
 
   always_comb begin
     for (int k = 0; k < PARTS; k++) begin
@@ -72,6 +75,13 @@ module frm_ilv
       byte_in   = egr_data[k*8 +: 8];
 
       {started_now[k], fill_now[k], first_now[k], held_now[k]} = state[k][chan[k]];
+
+      // A word that the FIFO drops ends its frame there (see below), also
+      // for a byte of the same channel taken in that cycle
+      lost_now[k] = lost[k] & (done_local[k] == chan[k]);
+      if (lost_now[k]) begin
+        started_now[k] = 1'b0;
+      end
 
       // While ready is low the partitions go on starting frames whose first
       // bytes are discarded here. A channel's bytes are therefore packed
@@ -108,21 +118,32 @@ module frm_ilv
     end
   end
 
-  // One clock gate per channel state, opened by its byte or by the flush
+  // One clock gate per channel state, opened by its byte, by the flush or
+  // by a dropped word of the channel. A word that the FIFO drops ends its
+  // frame: the channel's packing state is cleared, so its later bytes are
+  // dropped up to its next frame start, and a frame whose add_sof word is
+  // dropped is not sent at all.
   for (genvar k = 0; k < PARTS; k++) begin : g_part
     for (genvar c = 0; c < CHANNELS; c++) begin : g_chan
       logic               state_clk;
       logic [STATE_W-1:0] value;
+      logic               mine;
+      logic               closed;
+
+      assign mine   = take[k] & (chan[k] == CHAN_W'(c));
+      assign closed = lost[k] & (done_local[k] == CHAN_W'(c));
 
       frm_clkgate u_gate (
         .clk       (clk),
-        .enable    (~ready | (take[k] & (chan[k] == CHAN_W'(c)))),
+        .enable    (~ready | mine | closed),
         .test_mode (test_mode),
         .gclk      (state_clk)
       );
 
       always_ff @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
+          value <= '0;
+        end else if (ready && closed && !mine) begin
           value <= '0;
         end else begin
           value <= state_next[k];
@@ -139,15 +160,17 @@ module frm_ilv
       done_valid <= '0;
       done_sof   <= '0;
       for (int k = 0; k < PARTS; k++) begin
-        done_data[k] <= '0;
-        done_chan[k] <= '0;
+        done_data[k]  <= '0;
+        done_chan[k]  <= '0;
+        done_local[k] <= '0;
       end
     end else begin
       done_valid <= complete;
       for (int k = 0; k < PARTS; k++) begin
-        done_sof[k]  <= egr_sof[k] | first_now[k];
-        done_data[k] <= word[k];
-        done_chan[k] <= GCHAN_W'(k*CHANNELS) + GCHAN_W'(chan[k]);
+        done_sof[k]   <= egr_sof[k] | first_now[k];
+        done_data[k]  <= word[k];
+        done_chan[k]  <= GCHAN_W'(k*CHANNELS) + GCHAN_W'(chan[k]);
+        done_local[k] <= chan[k];
       end
     end
   end
@@ -287,12 +310,15 @@ module frm_ilv
     end
   end
 
+  // Completed words that find no room are dropped
+  assign lost = done_valid & ~accepted;
+
   // Sticky drop flag, cleared by the STATUS read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop <= 1'b0;
     end else begin
-      drop <= (drop & ~drop_clear) | (|(done_valid & ~accepted));
+      drop <= (drop & ~drop_clear) | (|lost);
     end
   end
 

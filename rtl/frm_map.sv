@@ -33,10 +33,12 @@ module frm_map
   output logic                     ram0_ren,
   output logic [7:0]               ram0_addr,
   input  logic [31:0]              ram0_dout,
+  input  logic                     ram0_fresh,
   output logic                     ram1_men,
   output logic                     ram1_ren,
   output logic [7:0]               ram1_addr,
   input  logic [31:0]              ram1_dout,
+  input  logic                     ram1_fresh,
   output logic [31:0]              ram0_word,
   output logic [31:0]              ram1_word,
 
@@ -152,6 +154,14 @@ module frm_map
     end
   end
 
+  // A pass goes on only while its channel is active. A channel becomes
+  // inactive in the cycle in which its initialization starts or it is
+  // disabled, so every pass of it then in stages B to K is dropped there: it
+  // sends no byte and writes no state after the clear.
+  logic [2**CHAN_W-1:0] active;
+
+  assign active = (2**CHAN_W)'(chan_active);
+
   // ==========================================================================
   // Stage B: channel of this slot
   // ==========================================================================
@@ -174,6 +184,7 @@ module frm_map
   end
 
   logic                b_valid;
+  logic                b_live;
   logic [CHAN_W-1:0]   b_chan;
   logic                b_e3;
   logic [9:0]          b_pointer;
@@ -182,6 +193,8 @@ module frm_map
   logic                b_tu;
   logic                b_sof;
   logic                b_eof;
+
+  assign b_live = b_valid && active[b_chan];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -229,6 +242,7 @@ module frm_map
   end
 
   logic                c_valid;
+  logic                c_live;
   logic [CHAN_W-1:0]   c_chan;
   logic                c_e3;
   logic [9:0]          c_pointer;
@@ -238,6 +252,8 @@ module frm_map
   logic                c_tu;
   logic                c_sof;
   logic                c_eof;
+
+  assign c_live = c_valid && active[c_chan];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -252,7 +268,7 @@ module frm_map
       c_sof     <= 1'b0;
       c_eof     <= 1'b0;
     end else begin
-      c_valid   <= b_valid;
+      c_valid   <= b_live;
       c_chan    <= b_chan;
       c_e3      <= b_e3;
       c_pointer <= pointer_used;
@@ -283,6 +299,7 @@ module frm_map
   end
 
   logic                d_valid;
+  logic                d_live;
   logic [CHAN_W-1:0]   d_chan;
   logic                d_e3;
   logic [9:0]          d_pointer;
@@ -293,6 +310,8 @@ module frm_map
   logic                d_tu;
   logic                d_sof;
   logic                d_eof;
+
+  assign d_live = d_valid && active[d_chan];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -308,7 +327,7 @@ module frm_map
       d_sof         <= 1'b0;
       d_eof         <= 1'b0;
     end else begin
-      d_valid       <= c_valid;
+      d_valid       <= c_live;
       d_chan        <= c_chan;
       d_e3          <= c_e3;
       d_pointer     <= c_pointer;
@@ -345,6 +364,7 @@ module frm_map
   end
 
   logic                e_valid;
+  logic                e_live;
   logic [CHAN_W-1:0]   e_chan;
   logic                e_e3;
   logic [9:0]          e_pointer;
@@ -354,6 +374,8 @@ module frm_map
   logic                e_tu;
   logic                e_sof;
   logic                e_eof;
+
+  assign e_live = e_valid && active[e_chan];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -368,7 +390,7 @@ module frm_map
       e_sof     <= 1'b0;
       e_eof     <= 1'b0;
     end else begin
-      e_valid   <= d_valid;
+      e_valid   <= d_live;
       e_chan    <= d_chan;
       e_e3      <= d_e3;
       e_pointer <= d_pointer;
@@ -500,6 +522,7 @@ module frm_map
   end
 
   logic                f_valid;
+  logic                f_live;
   logic [CHAN_W-1:0]   f_chan;
   logic [9:0]          f_pointer;
   logic [3:0]          f_spe_row;
@@ -525,6 +548,8 @@ module frm_map
 
   // A restart leaves the stuff decisions alone: the C bits already sent
   // announce them, and the opportunities must follow.
+  assign f_live = f_valid && active[f_chan];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f_valid         <= 1'b0;
@@ -551,7 +576,7 @@ module frm_map
       f_restart       <= 1'b0;
       f_in_frame      <= 1'b0;
     end else begin
-      f_valid         <= e_valid;
+      f_valid         <= e_live;
       f_chan          <= e_chan;
       f_pointer       <= e_pointer;
       f_spe_row       <= e_spe_row;
@@ -613,6 +638,7 @@ module frm_map
   end
 
   logic                g_valid;
+  logic                g_live;
   logic [CHAN_W-1:0]   g_chan;
   logic [9:0]          g_pointer;
   logic [3:0]          g_spe_row;
@@ -641,6 +667,8 @@ module frm_map
   logic [7:0]          g_read_addr;
   logic [5:0]          g_read_next;
   logic [1:0]          g_skip;
+
+  assign g_live = g_valid && active[g_chan];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -674,7 +702,7 @@ module frm_map
       g_read_next     <= '0;
       g_skip          <= '0;
     end else begin
-      g_valid         <= f_valid;
+      g_valid         <= f_live;
       g_chan          <= f_chan;
       g_pointer       <= f_pointer;
       g_spe_row       <= f_spe_row;
@@ -737,8 +765,8 @@ module frm_map
     // Information bits of this byte
     reading    = g_in_frame && g_centered && !ones_next;
     wants_bits = g_need != 4'd0;
-    consume    = g_valid && reading && wants_bits && g_has_need;
-    starved    = g_valid && reading && wants_bits && !g_has_need;
+    consume    = g_live && reading && wants_bits && g_has_need;
+    starved    = g_live && reading && wants_bits && !g_has_need;
 
     // Reading starts on the pass after the fill first reaches the centre,
     // so the cache is loaded before the next information byte.
@@ -751,7 +779,7 @@ module frm_map
 
     // Refill when fewer than eight bits would remain
     low_after = consume ? g_low_need : g_low_none;
-    refill    = g_valid && !freeze && g_in_frame && centered_next && low_after && g_fill_word;
+    refill    = g_live && !freeze && g_in_frame && centered_next && low_after && g_fill_word;
   end
 
   logic [CHANNELS*6-1:0] read_word_next;
@@ -783,7 +811,7 @@ module frm_map
           restart[c]          <= 1'b1;
         end else begin
           read_word[6*c +: 6] <= read_word_next[6*c +: 6];
-          if (g_valid && g_restart && (g_chan == CHAN_W'(c))) begin
+          if (g_live && g_restart && (g_chan == CHAN_W'(c))) begin
             restart[c] <= 1'b0;
           end
           // A pass that left stage F before the restart must not mark it.
@@ -791,7 +819,7 @@ module frm_map
             read_begun[c] <= 1'b1;
           end
         end
-        if (g_valid && (g_chan == CHAN_W'(c))) begin
+        if (g_live && (g_chan == CHAN_W'(c))) begin
           centered[c]     <= centered_next;
           stuff_first[c]  <= first_next;
           stuff_second[c] <= second_next;
@@ -844,6 +872,7 @@ module frm_map
   end
 
   logic                  h_valid;
+  logic                  h_live;
   logic [CHAN_W-1:0]     h_chan;
   logic [9:0]            h_pointer;
   logic [3:0]            h_spe_row;
@@ -863,6 +892,8 @@ module frm_map
   logic [CACHE_BITS-1:0] h_cache;
   logic [7:0]            h_parity;
   logic [7:0]            h_b3;
+
+  assign h_live = h_valid && active[h_chan];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -887,7 +918,7 @@ module frm_map
       h_parity       <= '0;
       h_b3           <= '0;
     end else begin
-      h_valid        <= g_valid;
+      h_valid        <= g_live;
       h_chan         <= g_chan;
       h_pointer      <= g_pointer;
       h_spe_row      <= g_spe_row;
@@ -967,6 +998,7 @@ module frm_map
   end
 
   logic                  i_valid;
+  logic                  i_live;
   logic [CHAN_W-1:0]     i_chan;
   logic                  i_j1;
   logic                  i_in_spe;
@@ -978,6 +1010,8 @@ module frm_map
   logic [5:0]            i_count;
   logic [CACHE_BITS-1:0] i_cache;
   logic [7:0]            i_parity;
+
+  assign i_live = i_valid && active[i_chan];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -994,7 +1028,7 @@ module frm_map
       i_cache  <= '0;
       i_parity <= '0;
     end else begin
-      i_valid  <= h_valid;
+      i_valid  <= h_live;
       i_chan   <= h_chan;
       i_j1     <= h_poh && (h_spe_row == 4'd0);
       i_in_spe <= !h_tu;
@@ -1024,7 +1058,7 @@ module frm_map
         if (clear_start[c]) begin
           parity[c] <= '0;
           b3[c]     <= '0;
-        end else if (i_valid && (i_chan == CHAN_W'(c)) && i_in_spe) begin
+        end else if (i_live && (i_chan == CHAN_W'(c)) && i_in_spe) begin
           if (i_j1) begin
             parity[c] <= i_byte;
             b3[c]     <= i_parity;
@@ -1044,31 +1078,40 @@ module frm_map
       out_sof   <= 1'b0;
       out_eof   <= 1'b0;
     end else begin
-      out_valid <= i_valid;
+      out_valid <= i_live;
       out_chan  <= i_chan;
       out_data  <= i_byte;
-      out_sof   <= i_valid && i_sof;
-      out_eof   <= i_valid && i_eof;
+      out_sof   <= i_live && i_sof;
+      out_eof   <= i_live && i_eof;
     end
   end
 
-  // Read data registered from the macros
+  // Read data registered from the macros, each in the cycle after a read of
+  // its port B (by this unit or by BIST), so that a register holds its reset
+  // value until that port's first read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram0_word <= '0;
       ram1_word <= '0;
     end else begin
-      ram0_word <= ram0_dout;
-      ram1_word <= ram1_dout;
+      if (ram0_fresh) begin
+        ram0_word <= ram0_dout;
+      end
+      if (ram1_fresh) begin
+        ram1_word <= ram1_dout;
+      end
     end
   end
 
   logic                  j_valid;
+  logic                  j_live;
   logic [CHAN_W-1:0]     j_chan;
   logic                  j_refill;
   logic [1:0]            j_skip;
   logic [5:0]            j_count;
   logic [CACHE_BITS-1:0] j_cache;
+
+  assign j_live = j_valid && active[j_chan];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1079,7 +1122,7 @@ module frm_map
       j_count  <= '0;
       j_cache  <= '0;
     end else begin
-      j_valid  <= i_valid;
+      j_valid  <= i_live;
       j_chan   <= i_chan;
       j_refill <= i_refill;
       j_skip   <= i_skip;
@@ -1119,7 +1162,7 @@ module frm_map
       end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (j_valid && (j_chan == CHAN_W'(c))) begin
+        if (j_live && (j_chan == CHAN_W'(c))) begin
           cache[c] <= cache_next;
           count[c] <= count_next;
         end

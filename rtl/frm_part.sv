@@ -154,10 +154,12 @@ module frm_part
   logic [31:0]             hunt_a_din;
   logic [31:0]             hunt_a_bm;
   logic [31:0]             hunt_a_dout;
+  logic                    hunt_a_fresh;
   logic                    hunt_b_men;
   logic                    hunt_b_ren;
   logic [7:0]              hunt_b_addr;
   logic [31:0]             hunt_b_dout;
+  logic                    hunt_b_fresh;
   logic                    hunt_idle;
 
   logic                    hunt_valid;
@@ -191,6 +193,7 @@ module frm_part
     .ram_b_ren    (hunt_b_ren),
     .ram_b_addr   (hunt_b_addr),
     .ram_b_dout   (hunt_b_dout),
+    .ram_b_fresh  (hunt_b_fresh),
     .hunt_valid   (hunt_valid),
     .hunt_spacing (hunt_spacing),
     .hunt_e3      (hunt_e3),
@@ -214,6 +217,7 @@ module frm_part
 
   frm_sram_2p u_hunt_ram (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .a_men       (hunt_a_men),
     .a_wen       (hunt_a_wen),
     .a_ren       (1'b0),
@@ -221,6 +225,7 @@ module frm_part
     .a_din       (hunt_a_din),
     .a_bm        (hunt_a_bm),
     .a_dout      (hunt_a_dout),
+    .a_fresh     (hunt_a_fresh),
     .b_men       (hunt_b_men),
     .b_wen       (1'b0),
     .b_ren       (hunt_b_ren),
@@ -228,6 +233,7 @@ module frm_part
     .b_din       ('0),
     .b_bm        ('0),
     .b_dout      (hunt_b_dout),
+    .b_fresh     (hunt_b_fresh),
     .bist_en     (bist_en),
     .a_bist_men  (bist_a_men),
     .a_bist_wen  (bist_a_wen),
@@ -299,10 +305,12 @@ module frm_part
   logic [31:0]             slip0_a_din;
   logic [31:0]             slip0_a_bm;
   logic [31:0]             slip0_a_dout;
+  logic                    slip0_a_fresh;
   logic                    slip0_b_men;
   logic                    slip0_b_ren;
   logic [7:0]              slip0_b_addr;
   logic [31:0]             slip0_b_dout;
+  logic                    slip0_b_fresh;
   logic [31:0]             slip0_b_word;
 
   logic                    slip1_a_men;
@@ -311,10 +319,12 @@ module frm_part
   logic [31:0]             slip1_a_din;
   logic [31:0]             slip1_a_bm;
   logic [31:0]             slip1_a_dout;
+  logic                    slip1_a_fresh;
   logic                    slip1_b_men;
   logic                    slip1_b_ren;
   logic [7:0]              slip1_b_addr;
   logic [31:0]             slip1_b_dout;
+  logic                    slip1_b_fresh;
   logic [31:0]             slip1_b_word;
 
   frm_slip u_slip (
@@ -348,6 +358,7 @@ module frm_part
 
   frm_sram_2p u_slip_ram0 (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .a_men       (slip0_a_men),
     .a_wen       (slip0_a_wen),
     .a_ren       (1'b0),
@@ -355,6 +366,7 @@ module frm_part
     .a_din       (slip0_a_din),
     .a_bm        (slip0_a_bm),
     .a_dout      (slip0_a_dout),
+    .a_fresh     (slip0_a_fresh),
     .b_men       (slip0_b_men),
     .b_wen       (1'b0),
     .b_ren       (slip0_b_ren),
@@ -362,6 +374,7 @@ module frm_part
     .b_din       ('0),
     .b_bm        ('0),
     .b_dout      (slip0_b_dout),
+    .b_fresh     (slip0_b_fresh),
     .bist_en     (bist_en),
     .a_bist_men  (bist_a_men),
     .a_bist_wen  (bist_a_wen),
@@ -379,6 +392,7 @@ module frm_part
 
   frm_sram_2p u_slip_ram1 (
     .clk         (core_clk),
+    .rst_n       (core_rst_n),
     .a_men       (slip1_a_men),
     .a_wen       (slip1_a_wen),
     .a_ren       (1'b0),
@@ -386,6 +400,7 @@ module frm_part
     .a_din       (slip1_a_din),
     .a_bm        (slip1_a_bm),
     .a_dout      (slip1_a_dout),
+    .a_fresh     (slip1_a_fresh),
     .b_men       (slip1_b_men),
     .b_wen       (1'b0),
     .b_ren       (slip1_b_ren),
@@ -393,6 +408,7 @@ module frm_part
     .b_din       ('0),
     .b_bm        ('0),
     .b_dout      (slip1_b_dout),
+    .b_fresh     (slip1_b_fresh),
     .bist_en     (bist_en),
     .a_bist_men  (bist_a_men),
     .a_bist_wen  (bist_a_wen),
@@ -439,10 +455,12 @@ module frm_part
     .ram0_ren     (slip0_b_ren),
     .ram0_addr    (slip0_b_addr),
     .ram0_dout    (slip0_b_dout),
+    .ram0_fresh   (slip0_b_fresh),
     .ram1_men     (slip1_b_men),
     .ram1_ren     (slip1_b_ren),
     .ram1_addr    (slip1_b_addr),
     .ram1_dout    (slip1_b_dout),
+    .ram1_fresh   (slip1_b_fresh),
     .ram0_word    (slip0_b_word),
     .ram1_word    (slip1_b_word),
     .out_valid    (map_valid),
@@ -514,9 +532,13 @@ module frm_part
     .ram_b_ren    (bist_b_ren),
     .ram_b_addr   (bist_b_addr),
     .hunt_a_dout  (hunt_a_dout),
+    .hunt_a_fresh (hunt_a_fresh),
     .hunt_b_dout  (hunt_b_dout),
+    .hunt_b_fresh (hunt_b_fresh),
     .slip0_a_dout (slip0_a_dout),
+    .slip0_a_fresh(slip0_a_fresh),
     .slip1_a_dout (slip1_a_dout),
+    .slip1_a_fresh(slip1_a_fresh),
     .slip0_b_word (slip0_b_word),
     .slip1_b_word (slip1_b_word)
   );

@@ -5,6 +5,7 @@
 
 module frm_sram_1p (
   input  logic        clk,
+  input  logic        rst_n,
 
   // Functional port
   input  logic        men,
@@ -14,6 +15,7 @@ module frm_sram_1p (
   input  logic [63:0] din,
   input  logic [63:0] bm,
   output logic [63:0] dout,
+  output logic        fresh,
 
   // BIST port
   input  logic        bist_en,
@@ -24,6 +26,18 @@ module frm_sram_1p (
   input  logic [63:0] bist_din,
   input  logic [63:0] bist_bm
 );
+
+  // The read data changes only at a read (MEN and REN high, from the BIST
+  // pins while BIST_EN is high). The flag is high in the cycle after one, so
+  // a register that loads the data only then holds its reset value, not the
+  // macro's unknown output, until the first read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= bist_en ? (bist_men & bist_ren) : (men & ren);
+    end
+  end
 
   // A_DLY must be tied high, as the macro datasheet requires
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (

@@ -5,6 +5,7 @@
 
 module frm_sram_2p (
   input  logic        clk,
+  input  logic        rst_n,
 
   // Port A (write)
   input  logic        a_men,
@@ -14,6 +15,7 @@ module frm_sram_2p (
   input  logic [31:0] a_din,
   input  logic [31:0] a_bm,
   output logic [31:0] a_dout,
+  output logic        a_fresh,
 
   // Port B (read)
   input  logic        b_men,
@@ -23,6 +25,7 @@ module frm_sram_2p (
   input  logic [31:0] b_din,
   input  logic [31:0] b_bm,
   output logic [31:0] b_dout,
+  output logic        b_fresh,
 
   // BIST port, both sides
   input  logic        bist_en,
@@ -39,6 +42,20 @@ module frm_sram_2p (
   input  logic [31:0] b_bist_din,
   input  logic [31:0] b_bist_bm
 );
+
+  // A port's read data changes only at a read (MEN and REN high, from the
+  // BIST pins while BIST_EN is high). Its flag is high in the cycle after
+  // one, so a register that loads the data only then holds its reset value,
+  // not the macro's unknown output, until the port's first read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_fresh <= 1'b0;
+      b_fresh <= 1'b0;
+    end else begin
+      a_fresh <= bist_en ? (a_bist_men & a_bist_ren) : (a_men & a_ren);
+      b_fresh <= bist_en ? (b_bist_men & b_bist_ren) : (b_men & b_ren);
+    end
+  end
 
   // A_DLY and B_DLY must be tied high, as the macro datasheet requires
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
