@@ -11,7 +11,7 @@ specification while the RTL was written. Rows A1 to A3 come from a
 review of the add-bus read stage, the register stage in front of the
 add-bus output registers that was added after run r10 (specification
 section 4.1). Rows B1 to B5 are the open items of release 1.0 that
-release 1.1 closes (section 3). Rows C1 to C6 are datapath faults found
+release 1.1 closes (section 3). Rows C1 to C9 are datapath faults found
 after release 1.0 and the changes of the specification that mend them
 (section 4).
 
@@ -336,8 +336,9 @@ fix and the run or test that covers it.
 The following table gives the faults found in the released RTL, with
 the change of the specification or the RTL that mends each, and the
 testbench run that failed before the mend and passes after it. C5
-changes the plan's initialization, which writes each region, and C6 is
-a target that is not met.
+changes the plan's initialization, which writes each region, C6 is
+a target that is not met, and C9 is covered by the four-state check of
+the final netlists rather than by the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -400,3 +401,38 @@ a target that is not met.
      - none in this layout: each partition's per-channel registers are
        clocked in every cycle (README, targets)
      - the power figure of the sign-off run
+   * - C7
+     - With the multiplexer giving no credit around an ``add_frame``
+       pulse, the full FIFO drops the first words of the frames that
+       start there, their ``add_sof`` words among them, and the rest of
+       each such frame goes out without ``add_sof``, appended to the
+       channel's previous frame.
+     - A word that the FIFO drops ends its frame. The channel's packing
+       state is cleared, so its bytes are dropped up to its next frame
+       start, and a frame whose ``add_sof`` word is dropped is not sent
+       (section 4.1).
+     - ``test=addbus``: credits withheld from 500 cycles before a pulse
+       to 250 to 550 cycles after it, and the add-bus monitor's frame
+       length check in every run
+   * - C8
+     - A change of a channel's E3 bit one to seven cycles after one of
+       its byte slots leaves that byte in the mapper's pipeline. It
+       leaves the partition after the initialization has cleared the
+       path parity and is added to it, so the first B3 of the next SPE
+       or VC-3 is wrong.
+     - A pass of a channel goes on only while the channel is active, so
+       every pass in flight when it is disabled or starts its
+       initialization is dropped from the output and writes no state
+       (section 3.11).
+     - ``test=reconfig``: repeated E3 changes in mid-frame, and the
+       model's check of the first B3 after each
+   * - C9
+     - The registers that load a macro's read data in every cycle are
+       unknown until the macro's first read, and one of them ended a
+       scan chain of the partition in run r18, so ``scan_out`` was
+       unknown after reset in the four-state check of the final
+       netlists.
+     - Each macro wrapper flags the cycle after a read of each port, and
+       those registers load read data only then, so they keep their
+       reset value until the first read.
+     - the four-state check of the final netlists (``make signoff``)

@@ -723,6 +723,11 @@ buffer and a restart of centering. An opportunity announced as
 data is an information bit in every case, so it is 1 when the
 information bits are all ones.
 
+An initialization sets the channel's decisions to stuff, as a core
+reset does. Its first frame can begin inside a row or subframe whose
+decision byte and C bits were never sent, and each opportunity there is
+stuff.
+
 When the channel comes into frame its buffer is empty. The mapper sends
 all-ones information bits and stuffs every opportunity until the fill reaches
 84 bytes, which it checks in every byte time of the channel, and then

@@ -819,7 +819,12 @@ module frm_map
             read_begun[c] <= 1'b1;
           end
         end
-        if (g_live && (g_chan == CHAN_W'(c))) begin
+        // An initialization sets the stuff decisions to stuff, as a reset
+        // does, since none of the channel's C bits have been sent since.
+        if (clear_start[c]) begin
+          stuff_first[c]  <= 1'b1;
+          stuff_second[c] <= 1'b1;
+        end else if (g_live && (g_chan == CHAN_W'(c))) begin
           centered[c]     <= centered_next;
           stuff_first[c]  <= first_next;
           stuff_second[c] <= second_next;
