@@ -610,6 +610,8 @@ package frm_model_pkg;
     bit         tracking;
     bit         bip_valid;
     bit         bip_cut;
+    bit         bip_initial;
+    bit         bip_first;
     logic [7:0] bip_running;
     logic [7:0] bip_previous;
     int         control_ones [2];
@@ -623,6 +625,7 @@ package frm_model_pkg;
     longint     stuffed_rows;
     longint     ais_rows;
     longint     ais_second;   // of the AIS rows, E3 S2 opportunities
+    longint     first_b3_checks;
 
     function new();
       name          = "demapper";
@@ -634,6 +637,7 @@ package frm_model_pkg;
       stuffed_rows = 0;
       ais_rows     = 0;
       ais_second   = 0;
+      first_b3_checks = 0;
       restart();
     endfunction
 
@@ -653,6 +657,8 @@ package frm_model_pkg;
       tracking     = 0;
       bip_valid    = 0;
       bip_cut      = 0;
+      bip_initial  = 0;
+      bip_first    = 0;
       bip_running  = 0;
       bip_previous = 0;
       ones_run     = 0;
@@ -664,6 +670,15 @@ package frm_model_pkg;
         control_ones[i]  = 0;
         control_count[i] = 0;
       end
+    endfunction
+
+    // The next frame is the channel's first since its initialization, so
+    // the first B3 covers every envelope byte before the first J1. Only a
+    // configuration change promises that, since after a core reset or BIST
+    // the first frame may be dropped whole.
+    function void from_initialization();
+      bip_initial = 1;
+      bip_running = 0;
     endfunction
 
     // A frame cut short leaves its last row unfinished, and the B3 that
@@ -727,14 +742,19 @@ package frm_model_pkg;
       int column;
 
       if (index == 0) begin
-        bip_valid    = tracking && !bip_cut;
+        bip_valid    = (tracking || bip_initial) && !bip_cut;
+        bip_first    = !tracking && bip_initial;
+        bip_initial  = 0;
         bip_cut      = 0;
         bip_previous = bip_running;
         bip_running  = 0;
         tracking     = 1;
       end
-      if (!tracking)
+      if (!tracking) begin
+        if (bip_initial)
+          bip_running ^= value;
         return;
+      end
       bip_running ^= value;
 
       row_index = index / columns;
@@ -758,6 +778,14 @@ package frm_model_pkg;
       endcase
       if (row_index == 1 && !bip_valid)
         return;
+      if (row_index == 1 && bip_first) begin
+        bip_first = 0;
+        first_b3_checks++;
+        if (value != wanted)
+          problem($sformatf("first B3 since initialization is %02h, expected %02h over the envelope bytes before the first J1",
+                            value, wanted));
+        return;
+      end
       if (value != wanted)
         problem($sformatf("path overhead row %0d is %02h, expected %02h", row_index, value, wanted));
     endfunction

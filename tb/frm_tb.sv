@@ -219,6 +219,13 @@ module frm_tb;
   longint       frame_starts [ALL_CHANNELS];
   int           headless_frames;
 
+  // Words of each channel since its add_sof, against its frame length
+  int           frame_words_sent [ALL_CHANNELS];
+  int           frame_word_limit [ALL_CHANNELS];
+  bit           mode_pending [ALL_CHANNELS];
+  longint       mode_changed [ALL_CHANNELS];
+  int           long_frames;
+
   // Credits that the interleaver may still hold, by the cycle in which each
   // was given, and the last cycle with add_accept or add_ready low
   longint       bus_cycle;
@@ -268,8 +275,13 @@ module frm_tb;
       silent_from[g]       = 0;
       sof_due[g]           = 0;
       frame_starts[g]      = 0;
+      frame_words_sent[g]  = 0;
+      frame_word_limit[g]  = 0;
+      mode_pending[g]      = 0;
+      mode_changed[g]      = -FRAME_CYCLES;
     end
     headless_frames        = 0;
+    long_frames            = 0;
     foreach (lane_idle[lane])
       lane_idle[lane] = 0;
     errors                 = 0;
@@ -865,16 +877,36 @@ module frm_tb;
 
   // The interleaver empties its packing state while add_ready is low, so a
   // word without add_sof after that belongs to a frame whose start was
-  // discarded
+  // discarded. A receiver finds a frame's last word by counting from
+  // add_sof, so no channel may send more words than its frame holds before
+  // its next add_sof, also after words that the FIFO dropped.
   function automatic void frame_start(int g, bit sof);
-    if (sof)
+    if (sof) begin
       frame_starts[g]++;
+      frame_words_sent[g] = 0;
+      frame_word_limit[g] = frame_limit(g);
+    end
+    frame_words_sent[g]++;
     if (sof_due[g] && !sof) begin
       headless_frames++;
       fail($sformatf("channel %0d sends a frame without its add_sof word after add_ready was low (%0d such frames)",
                      g, headless_frames));
+      frame_words_sent[g] = 1;
+      frame_word_limit[g] = frame_limit(g);
+    end else if (!sof && frame_words_sent[g] == frame_word_limit[g] + 1) begin
+      long_frames++;
+      fail($sformatf("channel %0d sends word %0d since its last add_sof, over the %0d words of its frame (%0d such frames)",
+                     g, frame_words_sent[g], frame_word_limit[g], long_frames));
     end
     sof_due[g] = 0;
+  endfunction
+
+  // Around a DS3/E3 change a frame of either mode can open, so the longer
+  // DS3 frame bounds it until a frame period after the write
+  function automatic int frame_limit(int g);
+    if (mode_pending[g] || cycle - mode_changed[g] < FRAME_CYCLES)
+      return (DS3_BYTES + 3) / 4;
+    return channel[g].frame_words();
   endfunction
 
   // ==========================================================================
@@ -1166,10 +1198,18 @@ module frm_tb;
     return channel[g].e3 ? E3_INTERVAL : DS3_INTERVAL;
   endfunction
 
-  // Line, mode and pointer of one channel; the write follows with set_channel
+  // Line, mode and pointer of one channel; the write follows with set_channel.
+  // An enable or a DS3/E3 change initializes the channel, and then its next
+  // frame is its first since the initialization.
   function automatic void prepare_channel(int g, bit mode_e3, int kind, int pointer);
+    bit initializes;
+    initializes = !config_word[g][11] || config_word[g][10] != mode_e3;
+    if (config_word[g][11] && config_word[g][10] != mode_e3)
+      mode_pending[g] = 1;
     channel[g].use_line(mode_e3, 64'(seed) * 64'd100003 + 64'(g) * 64'd7 + 64'(random.next()), kind);
     channel[g].configure(mode_e3, pointer);
+    if (initializes)
+      channel[g].demap.from_initialization();
     config_word[g] = {1'b1, mode_e3, 10'(pointer)};
     exact_frame[g] = 0;
     frame_due[g]   = -1;
@@ -1178,6 +1218,10 @@ module frm_tb;
 
   task automatic set_channel(int g);
       write_register(config_address(g), 32'(config_word[g]));
+    if (mode_pending[g]) begin
+      mode_pending[g] = 0;
+      mode_changed[g] = cycle;
+    end
   endtask
 
   function automatic void start_feed(int g, real spacing, bit until_framed);
@@ -2601,6 +2645,109 @@ module frm_tb;
     read_register(REG_STATUS, data);
     if (data[3])
       fail("ILV_DROP set although the buffer never stayed full");
+
+    drops_at_frame_start(mask);
+  endtask
+
+  // The multiplexer grants nothing from DROP_LEAD cycles before a frame
+  // pulse until 250 to 550 cycles after it. Every channel fills the FIFO at
+  // 0.42 words per cycle in all, so it is full long before the pulse, and
+  // the add_sof word of every frame that the pulse starts is dropped. Such
+  // a frame must not be sent at all, and no frame may run past its length
+  // since its add_sof (checked in frame_start).
+  localparam int DROP_ROUNDS       = 3;
+  localparam int DROP_LEAD         = 500;
+  localparam int DROP_RETURN_FIRST = 250;
+  localparam int DROP_RETURN_LAST  = 550;
+  localparam int DROP_SETTLE       = 800;
+
+  task automatic drops_at_frame_start(logic [47:0] mask);
+    logic [47:0] added;
+    logic [31:0] data;
+    longint      starts [ALL_CHANNELS];
+    longint      deadline;
+    longint      stop_at;
+    longint      resume;
+    longint      words;
+    bit          framed;
+    int          pulses;
+    int          opened;
+
+    // Every channel in frame and sending
+    added = all_mask() & ~mask;
+    for (int g = 0; g < ALL_CHANNELS; g++) begin
+      starts[g] = frame_starts[g];
+      if (added[g]) begin
+        prepare_channel(g, 0, PAYLOAD_RANDOM, random.below(DS3_BYTES));
+        set_channel(g);
+        start_feed(g, 5.0, 1);
+      end
+    end
+    wait_framed(added, 120000, framed);
+
+    // Each new channel has opened a frame on the add bus
+    deadline = cycle + 2 * FRAME_CYCLES;
+    while (added != 0 && cycle < deadline) begin
+      wait_cycles(100);
+      for (int g = 0; g < ALL_CHANNELS; g++)
+        if (frame_starts[g] != starts[g])
+          added[g] = 0;
+    end
+    if (added != 0)
+      fail($sformatf("channels %h opened no frame on the add bus after their enable", added));
+
+    // Credits withheld across a pulse, then normal draining. The rounds
+    // fall on every second pulse, so the frames between them start whole
+    // and lose their ends to the next round.
+    lenient = 1;
+    for (int n = 0; n < DROP_ROUNDS; n++) begin
+      stop_at = pulse_cycle[0] + FRAME_CYCLES - DROP_LEAD;
+      if (stop_at < cycle)
+        stop_at += FRAME_CYCLES;
+      while (cycle < stop_at)
+        wait_cycles(1);
+      pulses     = frame_pulses;
+      drain_stop = 1;
+      while (frame_pulses == pulses)
+        wait_cycles(1);
+      for (int g = 0; g < ALL_CHANNELS; g++)
+        starts[g] = frame_starts[g];
+      resume = DROP_RETURN_FIRST + random.below(DROP_RETURN_LAST - DROP_RETURN_FIRST + 1);
+      wait_cycles(int'(resume));
+      drain_stop = 0;
+      wait_cycles(DROP_SETTLE);
+
+      opened = 0;
+      for (int g = 0; g < ALL_CHANNELS; g++)
+        if (frame_starts[g] != starts[g])
+          opened++;
+      if (opened > 0)
+        fail($sformatf("%0d channels sent an add_sof word of the frames started while the FIFO was full", opened));
+      read_register(REG_STATUS, data);
+      if (!data[3])
+        fail($sformatf("ILV_DROP not set by the frames started while the FIFO was full (credits back %0d cycles after the pulse)",
+                       resume));
+
+      // The FIFO has drained, and those frames send nothing more
+      words = mux.received;
+      while (frame_pulses == pulses + 1)
+        wait_cycles(1);
+      if (mux.received != words)
+        fail($sformatf("%0d words sent after the frames whose add_sof words were dropped, before the next frame pulse",
+                       mux.received - words));
+      $display("cycle %0d: credits back %0d cycles after the frame pulse, %0d frames too long so far",
+               cycle, resume, long_frames);
+    end
+
+    // The channel models take frames again from each channel's next
+    // add_sof, and its first J1 may lie late in that frame, so the payload
+    // can take until the second whole frame
+    for (int g = 0; g < ALL_CHANNELS; g++) begin
+      channel[g].restart();
+      start_open[g] = 0;
+    end
+    lenient = 0;
+    wait_compared(all_mask(), 1500, 3 * FRAME_CYCLES + 10000);
   endtask
 
   // AXI4-Lite collisions and register map
@@ -2914,6 +3061,106 @@ module frm_tb;
     changed[2 * CHANNELS + 3] = 1;
     wait_framed(changed, 120000, framed);
     wait_compared(mask, 1500, 40000);
+
+    mid_frame_changes(mask);
+  endtask
+
+  // DS3/E3 changes that land at a random point of a frame, and so at any
+  // cycle against the channel's byte slots. A byte of the cut frame still
+  // on its way through the mapper must not reach the new path parity, so
+  // the first B3 after each change covers only the envelope bytes before
+  // the first J1. The pointers keep that B3 in the first frame.
+  localparam int     CHANGES         = 24;
+  localparam int     CHANGE_GAP      = 4000;
+  localparam int     CHANGE_EARLIEST = 600;
+  localparam int     CHANGE_LATEST   = 15000;
+  localparam longint JUDGE_LIMIT     = 2 * FRAME_CYCLES + 2000;
+
+  // The last change of each channel, and the first B3 checks before it
+  bit           change_open [ALL_CHANNELS];
+  longint       change_cycle [ALL_CHANNELS];
+  longint       change_checks [ALL_CHANNELS];
+  int           changes_judged;
+
+  task automatic mid_frame_changes(logic [47:0] mask);
+    int          members [$];
+    logic [47:0] pool;
+    longint      phase;
+    int          g;
+    bit          mode_e3;
+    bit          framed;
+
+    pool = '0;
+    for (int lane = 0; lane < PARTS; lane++)
+      for (int member = 4; member <= 5; member++) begin
+        members.push_back(lane * CHANNELS + member);
+        pool[lane * CHANNELS + member] = 1;
+      end
+    foreach (change_open[i])
+      change_open[i] = 0;
+    changes_judged = 0;
+
+    for (int n = 0; n < CHANGES; n++) begin
+      g = members[n % members.size()];
+      await_first_b3(g, pool);
+
+      // In mid-frame, after the frame's add_sof word and before its last byte
+      wait_cycles(1 + random.below(CHANGE_GAP));
+      phase = cycle - pulse_cycle[0];
+      if (phase < CHANGE_EARLIEST || phase > CHANGE_LATEST) begin
+        while (cycle - pulse_cycle[0] > CHANGE_LATEST)
+          wait_cycles(1);
+        wait_cycles(CHANGE_EARLIEST + random.below(CHANGE_GAP));
+      end
+
+      mode_e3 = !config_word[g][10];
+      prepare_channel(g, mode_e3, PAYLOAD_RANDOM,
+                      mode_e3 ? random.below(VC3_BYTES - VC3_COLUMNS) : random.below(DS3_BYTES - SPE_COLUMNS));
+      channel[g].payload.checking = 0;
+      change_checks[g] = channel[g].demap.first_b3_checks;
+      set_channel(g);
+      change_cycle[g] = cycle;
+      change_open[g]  = 1;
+      start_feed(g, 5.0, 1);
+    end
+    foreach (members[i])
+      await_first_b3(members[i], pool);
+
+    $display("DS3/E3 changes in mid-frame: %0d of %0d first B3 judged", changes_judged, CHANGES);
+    if (changes_judged != CHANGES)
+      fail($sformatf("only %0d of %0d first B3 after a DS3/E3 change were judged", changes_judged, CHANGES));
+    wait_framed(pool, 120000, framed);
+    wait_compared(mask, 1500, 40000);
+  endtask
+
+  // Waits for the frame that carries the first B3 after the channel's last
+  // change, and fails once it is overdue
+  task automatic await_first_b3(int g, logic [47:0] pool);
+    if (!change_open[g])
+      return;
+    while (channel[g].demap.first_b3_checks == change_checks[g] && cycle - change_cycle[g] < JUDGE_LIMIT) begin
+      wait_cycles(200);
+      slow_when_framed(pool);
+    end
+    change_open[g] = 0;
+    if (channel[g].demap.first_b3_checks == change_checks[g])
+      fail($sformatf("channel %0d: no first B3 judged within %0d cycles of its DS3/E3 change", g, JUDGE_LIMIT));
+    else
+      changes_judged++;
+  endtask
+
+  // A channel fed fast until framed drops to its line rate once CHAN_STS
+  // shows it in frame
+  task automatic slow_when_framed(logic [47:0] mask);
+    logic [31:0] data;
+    for (int g = 0; g < ALL_CHANNELS; g++)
+      if (mask[g] && fast_until_framed[g] && cycle - config_time[g] > STATUS_SETTLE) begin
+        read_register(status_address(g), data);
+        if (data[0]) begin
+          fast_until_framed[g] = 0;
+          interval[g]          = line_interval(g);
+        end
+      end
   endtask
 
   // At one byte per five cycles the buffer gains about 0.16 bytes per cycle,
