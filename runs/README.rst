@@ -68,6 +68,9 @@ r17      frm_top   timing groups      +0.223    0.000      +0.048  0         \- 
 r18      frm_part  sign-off           +0.237    0.000      +0.061  0         0     456,873
 r18      frm_top   sign-off (first)   +0.311    0.000      +0.051  0         0     757,058
 r18b     frm_top   sign-off           +0.304    0.000      +0.047  0         0     757,020
+r19      frm_top   detailed route     +0.059    0.000      \-      0         \-    \-
+r20      frm_part  sign-off           +0.245    0.000      +0.082  0         0     463,561
+r20      frm_top   sign-off (figures) +0.263    0.000      +0.052  0         \-    762,596
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records
@@ -130,3 +133,9 @@ r18b     frm_top   sign-off           +0.304    0.000      +0.047  0         0  
   30; the top's first pass failing one antenna net whose diode the last
   round had set 27 um from its gate, the round's move of such gates
   beside their diodes, and the top's second pass (r18b).
+- ``r20_main_layout.rst``: both levels laid out from synthesis with the
+  mends of the design review's rows C7 to C9 and the stuff decisions
+  cleared at initialization; the partition's slew miss at four BIST
+  address pins of the hunt macro put in the pending list; the four-state
+  check on the final netlists; the new testbench checks and two seeds
+  that fail before and after this RTL.

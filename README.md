@@ -13,7 +13,7 @@ with stuff control from the buffer fill. The top holds the AXI4-Lite
 register file, the error counters, the credit-based add-bus interleaver,
 the 72-bit through bus and the memory BIST controller.
 
-![frm_top final layout, run r18b](runs/images/r18_top_final.png)
+![frm_top final layout, run r20](runs/images/r20_top_final.png)
 
 ## State
 
@@ -23,15 +23,17 @@ how to rebuild it. Release 1.1, which closes release 1.0's open items in
 the flow and the abstracts (doc/design_review.rst, rows B1 to B5), is
 not made.
 
-Main also mends five datapath faults of the released RTL
-(doc/design_review.rst, rows C1 to C5), each with a testbench check that
-failed before the mend:
+Main also mends eight datapath faults of the released RTL
+(doc/design_review.rst, rows C1 to C5, C7 and C8), each with a testbench
+check that failed before the mend, and the read-data registers that
+failed the four-state check of the final netlists (row C9):
 
 - The DS3 rows follow GR-253-CORE and the E3 subframes G.707
   (specification sections 3.12 and 3.13), with the C bits spread over
   the row and, for E3, S1 and S2 each announced by its own C bits.
 - A stuff decision holds from its first C bit to its opportunity, so an
-  S bit announced as data is 1 in the AIS after a loss of frame.
+  S bit announced as data is 1 in the AIS after a loss of frame. An
+  initialization sets the decisions to stuff (section 3.14).
 - A frame pulse early in a slot rotation starts the new frame with idle
   slots, so a cut loses at most the bits of the unfinished word.
 - After a core reset or BIST, a frame whose start the interleaver
@@ -41,54 +43,69 @@ failed before the mend:
   ingress (specification section 4.6): the hunt context is cleared by
   the channel's first lap, and the slip macros clear their channels in
   turn.
+- A word that the interleaver's full FIFO drops ends its frame, so a
+  frame whose `add_sof` word is dropped is not sent (section 4.1).
+- The mapper drops every pass of a channel that is in flight when the
+  channel is disabled or starts its initialization, so no byte of it
+  leaves the partition afterwards and the first B3 covers only the
+  bytes sent since initialization (section 3.11).
+- The registers that load a macro's read data load it only in the cycle
+  after a read of that port, so they keep their reset value until the
+  port's first read.
 
 `make signoff` shifts the final netlists through every chain and runs
-the kit's extra DRC rules on both levels' GDS. Run r18
-(runs/r18_main_layout.rst) laid out main's RTL. The partition is signed
-off: SIGNOFF PASS frm_part (30 passed, the extra rules included) at
-commit c562e0c, whose build inputs are those of main. The top's first
-pass failed only its antenna check, on one net whose diode the last
-repair round had set 27 um from its gate. Commit c0fa149 moves such a
-gate beside its diode, and the top's last round and later stages were
-run again at that commit (r18b): SIGNOFF PASS frm_top (31 passed, the
-extra rules included). Every own check of `make signoff` passes at both
-levels but the four-state check of the final netlists (status below).
+the kit's extra DRC rules on both levels' GDS. Run r20
+(runs/r20_main_layout.rst) laid out both levels of main's RTL from
+synthesis at commit 00fd3c6, whose build inputs are those of main, with
+the steps of `make signoff` run side by side by a script rather than as
+one `make signoff`. The partition's whole sign-off run gave SIGNOFF OPEN frm_part (29
+passed; open: electrical): four BIST address pins of `u_hunt_ram` read a
+slew of 0.615 to 0.620 ns at slow against the macro's 0.5952 ns, and
+that miss stands in signoff/pending. Every other check passed, DRC with
+the kit's extra rules and the mutant draw (26 of 30) among them. The
+top's whole sign-off run had passed 26 checks (LVS, equivalence,
+antennas, slew and capacitance, every timing group, IR, the bench and
+the gate-level runs among them) and was still in its DRC with the
+extra rules and its mutants at landing; its levels check reads the
+partition's OPEN run, so the top cannot be signed off on this layout
+either. Every own check of `make signoff` passes at both levels, the
+four-state check of the final netlists included.
 No ECO script or patch is tied to one layout: every repair round,
 c0fa149's included, is a stage of the flow that make runs.
 
 ## Targets
 
 The following table gives the specification's targets against the
-measured results. Partition rows come from run r18 (commit c562e0c),
-top rows from its second pass r18b (commit c0fa149), and other rows
-from the run that each row names.
+measured results. Rows of both levels come from run r20 (commit
+00fd3c6, the RTL and flow of main), and other rows from the run that
+each row names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, partition | 7.5188 ns, no negative slack | setup +0.237 ns, hold +0.061 ns (fast), every mode | r18 sign-off |
-| Core clock at slow, top | 7.5188 ns, no negative slack | setup +0.304 ns in func and mbist; hold +0.047 ns at fast | r18b sign-off |
-| Flat timing of the whole chip | no negative slack | setup +0.030 ns, hold +0.047 ns (fast), every mode at slow and fast | r18b |
-| Partition cells (no buffers, ties) | 17,000 planned, 34,000 ceiling | 18,150 (synthesized 19,939 with buffers) | r18 sign-off |
-| Top own cells (no buffers, ties) | 13,000 planned, 26,000 ceiling | 20,244 (22,353 with buffers) | r18b sign-off |
-| Partition utilization, aspect | 52%, 1.5:1 | 52.25% placed, 58.93% final; 1.500 | r04, r18 |
+| Core clock at slow, 1.08 V, 125 C, partition | 7.5188 ns, no negative slack | setup +0.245 ns, hold +0.082 ns (fast), every mode | r20 sign-off |
+| Core clock at slow, top | 7.5188 ns, no negative slack | setup +0.263 ns; hold +0.052 ns at fast | r20 sign-off (figure run) |
+| Flat timing of the whole chip | no negative slack | setup +0.098 ns, hold +0.052 ns (fast), every mode at slow and fast | r20 |
+| Partition cells (no buffers, ties) | 17,000 planned, 34,000 ceiling | 18,781 (synthesized 20,609 with buffers) | r20 sign-off |
+| Top own cells (no buffers, ties) | 13,000 planned, 26,000 ceiling | 23,809 with buffers; without them not counted in r20 (20,244 in r18b) | r20 sign-off (figure run), r18b |
+| Partition utilization, aspect | 52%, 1.5:1 | 52.25% placed, 59.46% final; 1.500 | r04, r20 |
 | Channels between partitions | at most 60 um | 60.00 um | r04, r13 |
 | Scan chains | about 500 flip-flops at most | partition 318 to 319, top 459 or 460, thru chain 146 | r04, r07 |
-| Egress load, all channels DS3 | at most 60%, 4.65 to 5.0% a channel | 42.388%, 4.71% a channel | r18 sign-off (bench, workload) |
-| Mean DS3 acquisition | under 24,280 bits | 16,431 bits | r18 sign-off (bench, acquire) |
+| Egress load, all channels DS3 | at most 60%, 4.65 to 5.0% a channel | 42.388%, 4.71% a channel | r20 sign-off (bench, workload) |
+| Mean DS3 acquisition | under 24,280 bits | 16,431 bits | r20 sign-off (bench, acquire) |
 | Repeating payload 0xFFFF0000 | frames within 1,060,000 bits | 918,544 to 1,004,224 bits | bench, pattern |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 86.7%, 95% | r18 sign-off, CI at main |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 86.7%, 85% | r18b sign-off |
-| Coverage, lines and branches | 90% each | partition 99.03%, 98.64%; top 98.56%, 97.42% | r18 sign-off, r18b sign-off |
-| Static IR drop at full load | 0.6% partition, 1.0% top | partition 0.174%; top 0.981% (worst rail) | r18 sign-off, r18b sign-off |
-| Spare cells | 1.5% of cell area, every flop within 150 um | partition 2.08%, 121.7 um; top 1.67%, 118.7 um | r18, r18b |
-| Decap | 60% of the row space left after routing | partition 75.2%; top 69.3% | r18, r18b |
-| DRC, LVS, antennas | clean, with the kit's extra rules | DRC with the extra rules, LVS and antennas clean at both levels | r18 sign-off, r18b sign-off |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | none under 5 um over 50 um in the top's final GDS (305 lines wider than 5 um) | r18b |
-| Slew, capacitance, fanout | the kit's limits | met at both levels | r18 sign-off, r18b sign-off |
-| Memory BIST on the final netlists | all 14 macros pass | 14 of 14 from a random state and from reset | r18b |
-| Scan shift through every chain of the final netlists | every chain its stitched length | every chain of both final netlists (12 and 62 chains) | r18, r18b |
-| Clock gating throughout | each register group with a shared enable behind a clock gate | miss: only the top's interleaver and AXI divider are gated. The partitions' flip-flops (3,839 each), mostly per-channel state written only in its channel's slot, are clocked in every cycle. Gating them changes every partition unit and the partition's clock tree, and is not in this layout | r18 |
-| Power, full load | | partition 49.89 mW; whole chip 244.83 mW | r18 sign-off, r18b sign-off |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 86.7%, 95% | r20 sign-off |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 86.7%, 85% in r18b; r20 not ended at landing | r18b sign-off |
+| Coverage, lines and branches | 90% each | partition 99.04%, 98.69%; top passed (figures in r18b: 98.56%, 97.42%) | r20 sign-off, r18b sign-off |
+| Static IR drop at full load | 0.6% partition, 1.0% top | partition 0.154%; top 0.95% (worst rail, the IR tool's rounded figure) | r20 sign-off |
+| Spare cells | 1.5% of cell area, every flop within 150 um | partition 1.94%, 122.2 um; top 1.57%, 124.2 um | r20 |
+| Decap | 60% of the row space left after routing | partition 75.1%; top 69.1% | r20 |
+| DRC, LVS, antennas | clean, with the kit's extra rules | partition: DRC with the extra rules, LVS and antennas clean; top: LVS and antennas clean, DRC not ended at landing | r20 sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | none under 5 um over 50 um in the top's final GDS (305 lines wider than 5 um) | r20 |
+| Slew, capacitance, fanout | the kit's limits | top: met; partition: slew 0.615 to 0.620 ns at four BIST address pins of `u_hunt_ram` against 0.5952 ns (pending) | r20 sign-off |
+| Memory BIST on the final netlists | all 14 macros pass | 14 of 14 from a random state and from reset | r20 |
+| Scan shift through every chain of the final netlists | every chain its stitched length | every chain of both final netlists (12 and 62 chains) | r20 |
+| Clock gating throughout | each register group with a shared enable behind a clock gate | miss: only the top's interleaver and AXI divider are gated. The partitions' flip-flops (3,845 each), mostly per-channel state written only in its channel's slot, are clocked in every cycle. Gating them changes every partition unit and the partition's clock tree, and is not in this layout | r20 |
+| Power, full load | | partition 49.94 mW; whole chip 243.65 mW | r20 sign-off |
 
 ## Status
 
@@ -96,16 +113,19 @@ from the run that each row names.
 |---|---|
 | Release 1.0 | commit 2a5090c, run r13: `make signoff` from an empty build folder, SIGNOFF PASS at both levels, every own check passed; `make handoff`; `signoff run --release` SIGNOFF PASS at both levels |
 | Release 1.1 | not made; its changes are on main (antenna figures in both abstracts, the top's flow in named steps, `s_axi_aclk` constrained at placement, the bench's multiplexer, the diodes behind partition outputs and the output-port buffers) |
-| Datapath mends | on main, with their checks in the testbench (rows C1 to C5 of the design review), laid out in r18 |
-| Layout | run r18: both levels of main's RTL built; partition SIGNOFF PASS (30 passed) at commit c562e0c; top first pass SIGNOFF FAIL on one antenna net (30 passed), mended by commit c0fa149; second pass r18b at commit c0fa149: SIGNOFF PASS (31 passed); every own check passes at both levels but the four-state check of the final netlists |
-| Testbench, 12 runs | all pass on main's RTL, 26 to 33 s of simulation together (r18 sign-off runs, CI) |
-| Mutants and coverage | in CI and in both sign-off runs; the partition's draw catches 26 of 30 since test=e3 checks the E3 S2 decision byte |
-| Four-state reset check | passes on main's RTL (CI, r18); fails on r18's final netlists, where `scan_out` shows a BIST flop that loads the slip macro's unread output (runs/r18_main_layout.rst, section 7) |
-| Open | the four-state check on the final netlists; clock gating in the partitions; release 1.1; the rest is listed in doc/release.rst, sections 4 and 6.3 |
-| Known weaknesses | the E3 subframe layout was typed from a reproduction of the G.707 figure, not from the Recommendation itself; a word dropped at a full interleaver FIFO can still be a frame's `add_sof` word, and the rest of that frame then goes out without it; the spacing-violation rewrite under full-rate ingress is stated (five cycles) but not tested; the top's last round moved 165 delay cells fed by partition outputs up to 113 um to sit beside their diodes (r18b), and ten gates too wide for the move keep a diode that may stand farther than 10 um; the partition's static drop moved between 0.174% and 0.574% over r13, r17 and r18 with the same grid, untraced |
+| Datapath mends | on main, with their checks in the testbench (rows C1 to C5, C7 and C8 of the design review) and the read-data registers of row C9, laid out in r20 |
+| Layout | run r20 at commit 00fd3c6, both levels from synthesis: partition SIGNOFF OPEN (29 passed; open: electrical, four macro pins' slew); top's whole run 26 checks passed, DRC and mutants not ended at landing; every own check of `make signoff` passed |
+| Testbench, 12 runs | all pass on main's RTL at seed 1, 39 to 41 s of simulation together (r20 sign-off runs); test=reconfig fails at seeds 6 and 15 (known weaknesses) |
+| Mutants and coverage | in CI and in both sign-off runs; the partition's draw catches 26 of 30 |
+| Four-state reset check | passes on main's RTL (CI, r20) and on r20's final netlists of both levels |
+| Open | the partition's slew at four BIST address pins of the hunt macro (signoff/pending); clock gating in the partitions; release 1.1; the rest is listed in doc/release.rst, sections 4 and 6.3 |
+| Known weaknesses | the E3 subframe layout was typed from a reproduction of the G.707 figure, not from the Recommendation itself; the spacing-violation rewrite under full-rate ingress is stated (five cycles) but not tested; the top's last round moved 155 delay cells fed by partition outputs 3.8 to 141.7 um to sit beside their diodes (r20), and 21 gates too wide for the move keep a diode that may stand farther than 10 um; the partition's static drop moved between 0.154% and 0.574% over r13, r17, r18 and r20 with the same grid, untraced; test=reconfig fails at seed 6 (a line byte skipped after a change to E3, with no slip reported) and seed 15 (the test marks a channel disabled before its write completes) on the RTL before and after the mends of rows C7 to C9, not traced (runs/r20_main_layout.rst, section 6) |
 
-signoff/pending holds one row, under the project's own key reset_x:
-the four-state check of the final netlists. The SDCs set
+signoff/pending holds one row: the partition's slew at four BIST
+address pins of `u_hunt_ram` (0.615 to 0.620 ns against the macro's
+0.5952 ns at slow). It stands there because its mend changes the
+partition's layout and so the top's, which was already in its build.
+The SDCs set
 no clock-path slew limit, so the project's own clock-slew check has
 nothing to judge.
 
