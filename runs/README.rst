@@ -70,7 +70,7 @@ r18      frm_top   sign-off (first)   +0.311    0.000      +0.051  0         0  
 r18b     frm_top   sign-off           +0.304    0.000      +0.047  0         0     757,020
 r19      frm_top   detailed route     +0.059    0.000      \-      0         \-    \-
 r20      frm_part  sign-off           +0.245    0.000      +0.082  0         0     463,561
-r20      frm_top   sign-off (figures) +0.263    0.000      +0.052  0         \-    762,596
+r20      frm_top   sign-off           +0.263    0.000      +0.052  0         0     762,596
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records

@@ -39,7 +39,7 @@ build-part             PASS    65      from synthesis
 signoff-part (first)   FAIL    52      29 passed; failed: electrical
 signoff-part           OPEN    38      29 passed; open: electrical
 build-top              PASS    116     from synthesis
-signoff-top            \-      >55     26 passed; drc, mutants running
+signoff-top            OPEN    60      30 passed; open: levels
 own checks             PASS    43      every step of make signoff
 ====================== ======= ======= =====================================
 
@@ -99,8 +99,7 @@ um; 21 gates too wide for the move kept their diodes where legalization
 put them.
 
 The top's whole sign-off run, started on the partition's OPEN report,
-had passed 26 checks when this record was written, with the drc check
-(the kit's extra rules) and the mutants still running::
+gave::
 
     PASS  antenna      1 of 1 items passed, 48 s
     PASS  electrical   28 of 28 items passed, 152 s
@@ -110,10 +109,16 @@ had passed 26 checks when this record was written, with the drc check
     PASS  lvs          11 of 11 items passed, 1615 s
     PASS  gatesim      24 of 24 items passed, 2798 s
     PASS  ir           2 of 2 items passed, 2832 s
+    PASS  mutants      2 of 2 items passed, 3403 s
+    PASS  drc          3 of 3 items passed, 3542 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail frm_part: build/signoff/frm_part/report.json says OPEN [open: listed at the block's level]
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN frm_top (not signed off): 30 passed; open: levels; not applicable: frozen, rebuilt, faults
 
-Its levels check reads the partition's run, which is OPEN, so the top
-is not signed off on this layout whatever its drc gives. The figure run
-with ``--record`` gave the following.
+The levels check is open only because it reads the partition's OPEN
+run. The control mutants read 70% (14 of 20), at the bar, against 85%
+in r18b. The following table gives the top's figures.
 
 ==================================== ============ ============
 Figure                               r18b         r20
@@ -122,12 +127,9 @@ setup at slow                        +0.304 ns    +0.263 ns
 hold at fast                         +0.047 ns    +0.052 ns
 synthesized cells with buffers       22,353       23,809
 cell area                            757,020 um2  762,596 um2
-static IR drop, worst rail           0.981%       0.95%
+static IR drop, worst rail           0.981%       0.945%
 power at full load, whole chip       244.83 mW    243.65 mW
 ==================================== ============ ============
-
-The IR figure of r20 is the IR tool's rounded line from the run's log,
-since the run's report was not yet written.
 
 5. Own checks
 =============
