@@ -23,7 +23,7 @@ how to rebuild it. Release 1.1, which closes release 1.0's open items in
 the flow and the abstracts (doc/design_review.rst, rows B1 to B5), is
 not made.
 
-Main also mends eight datapath faults of the released RTL
+Main also mends seven datapath faults of the released RTL
 (doc/design_review.rst, rows C1 to C5, C7 and C8), each with a testbench
 check that failed before the mend, and the read-data registers that
 failed the four-state check of the final netlists (row C9):
@@ -58,15 +58,17 @@ the kit's extra DRC rules on both levels' GDS. Run r20
 (runs/r20_main_layout.rst) laid out both levels of main's RTL from
 synthesis at commit 00fd3c6, whose build inputs are those of main, with
 the steps of `make signoff` run side by side by a script rather than as
-one `make signoff`. The partition's whole sign-off run gave SIGNOFF OPEN frm_part (29
-passed; open: electrical): four BIST address pins of `u_hunt_ram` read a
+one `make signoff`. Main's RTL is therefore not signed off. The
+partition's whole sign-off run gave SIGNOFF OPEN frm_part (29 passed;
+open: electrical): four BIST address pins of `u_hunt_ram` read a
 slew of 0.615 to 0.620 ns at slow against the macro's 0.5952 ns, and
 that miss stands in signoff/pending. Every other check passed, DRC with
 the kit's extra rules and the mutant draw (26 of 30) among them. The
 top's whole sign-off run gave SIGNOFF OPEN frm_top (30 passed; open:
 levels): every check passed, DRC with the extra rules included, and its
-levels check is open only because it reads the partition's OPEN run. Every own check of `make signoff` passes at both levels, the
-four-state check of the final netlists included.
+levels check is open only because it reads the partition's OPEN run.
+Every own check of `make signoff` passes at both levels, the four-state
+check of the final netlists included.
 No ECO script or patch is tied to one layout: every repair round,
 c0fa149's included, is a stage of the flow that make runs.
 
