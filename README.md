@@ -58,7 +58,7 @@ the kit's extra DRC rules on both levels' GDS. Run r20
 (runs/r20_main_layout.rst) laid out both levels of main's RTL from
 synthesis at commit 00fd3c6, whose build inputs are those of main, with
 the steps of `make signoff` run side by side by a script rather than as
-one `make signoff`. Main's RTL is therefore not signed off. The
+one `make signoff`. Main's RTL is not signed off. The
 partition's whole sign-off run gave SIGNOFF OPEN frm_part (29 passed;
 open: electrical): four BIST address pins of `u_hunt_ram` read a
 slew of 0.615 to 0.620 ns at slow against the macro's 0.5952 ns, and
