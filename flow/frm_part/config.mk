@@ -142,5 +142,7 @@ export ECO_SLEW_MARGIN_PCT  = 20
 export ECO_CAP_MARGIN_PCT   = 20
 export ECO_WEAK_SLEW_NS     = 1.5
 export ECO_WEAK_BUFFER      = sg13g2_buf_8
+# Distance of a macro pin's buffer from the macro edge: beyond the halo
+export ECO_WEAK_MACRO_STEP_UM = 12
 export FINAL_ECO_STAGE      = eco2
 export FINAL_FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

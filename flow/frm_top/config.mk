@@ -205,6 +205,8 @@ export ECO_SLEW_MARGIN_PCT  = 20
 export ECO_CAP_MARGIN_PCT   = 20
 export ECO_WEAK_SLEW_NS     = 1.5
 export ECO_WEAK_BUFFER      = sg13g2_buf_8
+# Distance of a macro pin's buffer from the macro edge: beyond the halo
+export ECO_WEAK_MACRO_STEP_UM = 12
 # A last round repairs hold at the fast corner alone, crossings included
 export ECO2_SCRIPT          = flow/frm_top/hold_eco.tcl
 export FINAL_ECO_STAGE      = eco2

@@ -42,18 +42,36 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # A gate without a larger size, driving a wire that is routed round the
 # macros, still breaks the slew limit after repair_design, whose buffering
 # sees only the straight line.  Such a net gets a strong buffer next to its
-# driver.
+# driver.  Where the pins over the limit are a macro's inputs, the buffer
+# stands in front of the macro's pin edge instead, outside its halo, and
+# takes only those pins: the long wire then ends at one buffer input, which
+# has no tight limit, and the macro pins hang on a short wire.
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set listing [sta::redirect_string_end]
-set weak [dict create]
+set weak       [dict create]
+set weak_loads [dict create]
 foreach line [split $listing \n] {
   if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # A bus pin is named with its index, u/ADDR[3], which get_pins reads
+    # as that bit; an escaped name would match nothing
+    set pin [get_pins -quiet $name]
     if {[llength $pin]} {
       set net [get_nets -of_objects $pin]
-      dict set weak [get_full_name $net] $net
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[get_property $pin direction] eq "input" && [[$inst getMaster] isBlock]} {
+        dict lappend weak_loads [get_full_name $net] $pin
+      }
+    } else {
+      set port [get_ports -quiet $name]
+      if {![llength $port]} {
+        utl::error FLW 51 "slew or capacitance violator $name is neither a pin nor a port"
+      }
+      set net [get_nets -of_objects $port]
     }
+    dict set weak [get_full_name $net] $net
+  } elseif {[regexp {VIOLATED} $line]} {
+    utl::error FLW 52 "unparsed violator line: $line"
   }
 }
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
@@ -64,18 +82,48 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     dict set weak [get_full_name $net] $net
   }
 }
+
+# Location just outside the macro edge nearest to the pin
+proc macro_front {pin step} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set edges [list \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $step}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $step}] $y] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $step}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $step}]]]
+  set best {}
+  foreach {distance point} $edges {
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $point]
+    }
+  }
+  return [lmap value [lindex $best 1] {ord::dbu_to_microns $value}]
+}
+
 set round   [file tail [file dirname $::env(STAGE_OUTPUT)]]
+set step    [ord::microns_to_dbu $::env(ECO_WEAK_MACRO_STEP_UM)]
 set count   0
 set buffers {}
 dict for {name sta_net} $weak {
   set net    [sta::sta_to_db_net $sta_net]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    puts "ECO: weak net $name left: no driver, special, not a signal or dont_touch"
     continue
   }
-  set location [lmap value [[$driver getInst] getLocation] {ord::dbu_to_microns $value}]
-  insert_buffer -buffer_cell $::env(ECO_WEAK_BUFFER) -net $name -location $location \
-    -buffer_name ${round}_weak_$count -net_name ${round}_weak_net_$count
+  if {[dict exists $weak_loads $name]} {
+    set loads    [dict get $weak_loads $name]
+    set location [macro_front [lindex $loads 0] $step]
+    puts "ECO: $name buffered at $location in front of [llength $loads] macro pins"
+    insert_buffer -buffer_cell $::env(ECO_WEAK_BUFFER) -load_pins $loads -location $location \
+      -buffer_name ${round}_weak_$count -net_name ${round}_weak_net_$count
+  } else {
+    set location [lmap value [[$driver getInst] getLocation] {ord::dbu_to_microns $value}]
+    insert_buffer -buffer_cell $::env(ECO_WEAK_BUFFER) -net $name -location $location \
+      -buffer_name ${round}_weak_$count -net_name ${round}_weak_net_$count
+  }
   foreach cell [get_cells -quiet -hierarchical *${round}_weak_$count*] {
     lappend buffers [sta::sta_to_db_inst $cell]
   }
