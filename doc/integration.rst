@@ -379,11 +379,12 @@ The following table gives what was run on each hand-off view.
        stricter reading of it (r13)
    * - Netlists
      - sign-off equivalence against the RTL (scan_en at 0), gate-level
-       bench runs and memory BIST of all 14 macros (r13, r17, r18, r20);
-       the four-state reset check (r13, r17, r20; r18's netlists failed
+       bench runs and memory BIST of all 14 macros (r13, r17, r18, r20,
+       r21);
+       the four-state reset check (r13, r17, r20, r21; r18's netlists failed
        on ``scan_out``, design review row C9); the scan shift through
        every chain, which ``make signoff`` runs on these netlists (r17,
-       r18, r20; in r13 it shifted netlists written at detailed
+       r18, r20, r21; in r13 it shifted netlists written at detailed
        placement); the netlists
        without physical cells were linked and timed only
    * - LEF abstracts and Liberty views

@@ -253,10 +253,10 @@ timing report (STA-1650). The following are new.
 Release 1.1 is not made. Run r16 started its release run at commit
 9350321, and its build folder did not survive. Main has since gained
 the datapath mends of the design review's rows C1 to C5 and C7 to C9,
-which change the RTL of both levels, so the next release is made at a
-commit that holds them, after a layout of that RTL from synthesis gives
-SIGNOFF PASS at both levels (the README gives the state of run r20, the
-layout of main's RTL).
+which change the RTL of both levels. Main's RTL is laid out and gives
+SIGNOFF PASS at both levels in run r21 (commit b920a36; the README gives
+its figures), so the next release can be made at a commit that holds
+those mends, by the commands of section 5 from an empty build folder.
 
 6.5 Rebuilding 1.0 and 1.1
 --------------------------

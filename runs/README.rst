@@ -71,6 +71,8 @@ r18b     frm_top   sign-off           +0.304    0.000      +0.047  0         0  
 r19      frm_top   detailed route     +0.059    0.000      \-      0         \-    \-
 r20      frm_part  sign-off           +0.245    0.000      +0.082  0         0     463,561
 r20      frm_top   sign-off           +0.263    0.000      +0.052  0         0     762,596
+r21      frm_part  sign-off           +0.252    0.000      +0.082  0         0     463,585
+r21      frm_top   sign-off           +0.296    0.000      +0.049  0         0     762,612
 ======== ========= ================== ========= ========== ======= ========= ===== ============
 
 2. Records
@@ -139,3 +141,7 @@ r20      frm_top   sign-off           +0.263    0.000      +0.052  0         0  
   address pins of the hunt macro put in the pending list; the four-state
   check on the final netlists; the new testbench checks and two seeds
   that fail before and after this RTL.
+- ``r21_slew_repair.rst``: the repair rounds' weak-driver step, which
+  skipped every violator at a bus pin, mended; the partition restarted
+  from its first repair round and the top from its clock tree on r20's
+  stages, and both levels signed off with every own check passing.

@@ -13,7 +13,7 @@ with stuff control from the buffer fill. The top holds the AXI4-Lite
 register file, the error counters, the credit-based add-bus interleaver,
 the 72-bit through bus and the memory BIST controller.
 
-![frm_top final layout, run r20](runs/images/r20_top_final.png)
+![frm_top final layout, run r21](runs/images/r21_top_final.png)
 
 ## State
 
@@ -54,57 +54,55 @@ failed the four-state check of the final netlists (row C9):
   port's first read.
 
 `make signoff` shifts the final netlists through every chain and runs
-the kit's extra DRC rules on both levels' GDS. Run r20
-(runs/r20_main_layout.rst) laid out both levels of main's RTL from
-synthesis at commit 00fd3c6, whose build inputs are those of main, with
-the steps of `make signoff` run side by side by a script rather than as
-one `make signoff`. Main's RTL is not signed off. The
-partition's whole sign-off run gave SIGNOFF OPEN frm_part (29 passed;
-open: electrical): four BIST address pins of `u_hunt_ram` read a
-slew of 0.615 to 0.620 ns at slow against the macro's 0.5952 ns, and
-that miss stands in signoff/pending. Every other check passed, DRC with
-the kit's extra rules and the mutant draw (26 of 30) among them. The
-top's whole sign-off run gave SIGNOFF OPEN frm_top (30 passed; open:
-levels): every check passed, DRC with the extra rules included, and its
-levels check is open only because it reads the partition's OPEN run.
-Every own check of `make signoff` passes at both levels, the four-state
-check of the final netlists included.
-No ECO script or patch is tied to one layout: every repair round,
-c0fa149's included, is a stage of the flow that make runs.
+the kit's extra DRC rules on both levels' GDS. Main's RTL is laid out
+and signed off at both levels in run r21 (runs/r21_slew_repair.rst), at
+commit b920a36, whose build inputs are those of main: SIGNOFF PASS
+frm_part (30 passed) and SIGNOFF PASS frm_top (31 passed), DRC with the
+kit's extra rules included at both levels, and every own check of
+`make signoff` passed, the four-state check, the memory BIST and the
+scan shift of the final netlists among them. r21 restarted r20's build
+folder (runs/r20_main_layout.rst), made from synthesis at commit 00fd3c6
+with the same RTL, from the stages whose inputs changed: the
+partition's first repair round, where the weak-driver step now finds
+bus pins and buffers the BIST address nets of the hunt macro in front
+of the macro (commit a9ae539), and the top's clock tree. The steps of
+`make signoff` were run side by side by a script rather than as one
+`make signoff`. No ECO script or patch is tied to one layout: every
+repair round is a stage of the flow that make runs.
 
 ## Targets
 
 The following table gives the specification's targets against the
-measured results. Rows of both levels come from run r20 (commit
-00fd3c6, the RTL and flow of main), and other rows from the run that
+measured results. Rows of both levels come from run r21 (commit
+b920a36, the RTL and flow of main), and other rows from the run that
 each row names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, partition | 7.5188 ns, no negative slack | setup +0.245 ns, hold +0.082 ns (fast), every mode | r20 sign-off |
-| Core clock at slow, top | 7.5188 ns, no negative slack | setup +0.263 ns; hold +0.052 ns at fast | r20 sign-off |
-| Flat timing of the whole chip | no negative slack | setup +0.098 ns, hold +0.052 ns (fast), every mode at slow and fast | r20 |
-| Partition cells (no buffers, ties) | 17,000 planned, 34,000 ceiling | 18,781 (synthesized 20,609 with buffers) | r20 sign-off |
-| Top own cells (no buffers, ties) | 13,000 planned, 26,000 ceiling | 21,448 (23,809 with buffers) | r20 sign-off |
-| Partition utilization, aspect | 52%, 1.5:1 | 52.25% placed, 59.46% final; 1.500 | r04, r20 |
+| Core clock at slow, 1.08 V, 125 C, partition | 7.5188 ns, no negative slack | setup +0.252 ns, hold +0.082 ns (fast), every mode | r21 sign-off |
+| Core clock at slow, top | 7.5188 ns, no negative slack | setup +0.296 ns; hold +0.049 ns at fast | r21 sign-off |
+| Flat timing of the whole chip | no negative slack | setup +0.252 ns, hold +0.049 ns (fast), every mode at slow and fast | r21 |
+| Partition cells (no buffers, ties) | 17,000 planned, 34,000 ceiling | 18,781 (synthesized 20,609 with buffers) | r21 sign-off |
+| Top own cells (no buffers, ties) | 13,000 planned, 26,000 ceiling | 21,448 (23,809 with buffers) | r21 sign-off |
+| Partition utilization, aspect | 52%, 1.5:1 | 52.25% placed, 59.46% final; 1.500 | r04, r21 |
 | Channels between partitions | at most 60 um | 60.00 um | r04, r13 |
 | Scan chains | about 500 flip-flops at most | partition 318 to 319, top 459 or 460, thru chain 146 | r04, r07 |
-| Egress load, all channels DS3 | at most 60%, 4.65 to 5.0% a channel | 42.388%, 4.71% a channel | r20 sign-off (bench, workload) |
-| Mean DS3 acquisition | under 24,280 bits | 16,431 bits | r20 sign-off (bench, acquire) |
+| Egress load, all channels DS3 | at most 60%, 4.65 to 5.0% a channel | 42.388%, 4.71% a channel | r21 sign-off (bench, workload) |
+| Mean DS3 acquisition | under 24,280 bits | 16,431 bits | r21 sign-off (bench, acquire) |
 | Repeating payload 0xFFFF0000 | frames within 1,060,000 bits | 918,544 to 1,004,224 bits | bench, pattern |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 86.7%, 95% | r20 sign-off |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 86.7%, 70% | r20 sign-off |
-| Coverage, lines and branches | 90% each | partition 99.04%, 98.69%; top 98.49%, 97.39% | r20 sign-off |
-| Static IR drop at full load | 0.6% partition, 1.0% top | partition 0.154%; top 0.945% (worst rail) | r20 sign-off |
-| Spare cells | 1.5% of cell area, every flop within 150 um | partition 1.94%, 122.2 um; top 1.57%, 124.2 um | r20 |
-| Decap | 60% of the row space left after routing | partition 75.1%; top 69.1% | r20 |
-| DRC, LVS, antennas | clean, with the kit's extra rules | partition: DRC with the extra rules, LVS and antennas clean; top: DRC with the extra rules, LVS and antennas clean | r20 sign-off |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | none under 5 um over 50 um in the top's final GDS (305 lines wider than 5 um) | r20 |
-| Slew, capacitance, fanout | the kit's limits | top: met; partition: slew 0.615 to 0.620 ns at four BIST address pins of `u_hunt_ram` against 0.5952 ns (pending) | r20 sign-off |
-| Memory BIST on the final netlists | all 14 macros pass | 14 of 14 from a random state and from reset | r20 |
-| Scan shift through every chain of the final netlists | every chain its stitched length | every chain of both final netlists (12 and 62 chains) | r20 |
-| Clock gating throughout | each register group with a shared enable behind a clock gate | miss: only the top's interleaver and AXI divider are gated. The partitions' flip-flops (3,845 each), mostly per-channel state written only in its channel's slot, are clocked in every cycle. Gating them changes every partition unit and the partition's clock tree, and is not in this layout | r20 |
-| Power, full load | | partition 49.94 mW; whole chip 243.65 mW | r20 sign-off |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 86.7%, 95% | r21 sign-off |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 86.7%, 70% | r21 sign-off |
+| Coverage, lines and branches | 90% each | partition 99.04%, 98.69%; top 98.49%, 97.39% | r21 sign-off |
+| Static IR drop at full load | 0.6% partition, 1.0% top | partition 0.154%; top 0.945% (worst rail) | r21 sign-off |
+| Spare cells | 1.5% of cell area, every flop within 150 um | partition 1.94%, 122.2 um; top 1.57%, 124.2 um | r21 |
+| Decap | 60% of the row space left after routing | partition 75.1%; top 68.9% | r21 |
+| DRC, LVS, antennas | clean, with the kit's extra rules | partition: DRC with the extra rules, LVS and antennas clean; top: DRC with the extra rules, LVS and antennas clean | r21 sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | none under 5 um over 50 um in the top's final GDS (305 lines wider than 5 um) | r21 |
+| Slew, capacitance, fanout | the kit's limits | met at both levels; worst slew at slow 0.568 ns (partition, `u_slip_ram1` BIST address pin) and 0.404 ns (top) against 0.5952 ns | r21 sign-off |
+| Memory BIST on the final netlists | all 14 macros pass | 14 of 14 from a random state and from reset | r21 |
+| Scan shift through every chain of the final netlists | every chain its stitched length | every chain of both final netlists (12 and 62 chains) | r21 |
+| Clock gating throughout | each register group with a shared enable behind a clock gate | miss: only the top's interleaver and AXI divider are gated. The partitions' flip-flops (3,845 each), mostly per-channel state written only in its channel's slot, are clocked in every cycle. Gating them changes every partition unit and the partition's clock tree, and is not in this layout | r21 |
+| Power, full load | | partition 49.93 mW; whole chip 243.62 mW | r21 sign-off |
 
 ## Status
 
@@ -112,21 +110,17 @@ each row names.
 |---|---|
 | Release 1.0 | commit 2a5090c, run r13: `make signoff` from an empty build folder, SIGNOFF PASS at both levels, every own check passed; `make handoff`; `signoff run --release` SIGNOFF PASS at both levels |
 | Release 1.1 | not made; its changes are on main (antenna figures in both abstracts, the top's flow in named steps, `s_axi_aclk` constrained at placement, the bench's multiplexer, the diodes behind partition outputs and the output-port buffers) |
-| Datapath mends | on main, with their checks in the testbench (rows C1 to C5, C7 and C8 of the design review) and the read-data registers of row C9, laid out in r20 |
-| Layout | run r20 at commit 00fd3c6, both levels from synthesis: partition SIGNOFF OPEN (29 passed; open: electrical, four macro pins' slew); top SIGNOFF OPEN (30 passed; open: levels, on the partition's run); every own check of `make signoff` passed |
-| Testbench, 12 runs | all pass on main's RTL at seed 1, 39 to 41 s of simulation together (r20 sign-off runs); test=reconfig fails at seeds 6 and 15 (known weaknesses) |
+| Datapath mends | on main, with their checks in the testbench (rows C1 to C5, C7 and C8 of the design review) and the read-data registers of row C9, laid out in r20 and signed off in r21 |
+| Layout | run r21 at commit b920a36, on r20's stages from synthesis (commit 00fd3c6, the same RTL), restarted at the partition's first repair round and the top's clock tree: SIGNOFF PASS frm_part (30 passed), SIGNOFF PASS frm_top (31 passed); every own check of `make signoff` passed |
+| Testbench, 12 runs | all pass on main's RTL at seed 1 (r21 sign-off runs); test=reconfig fails at seeds 6 and 15 (known weaknesses) |
 | Mutants and coverage | in CI and in both sign-off runs; the partition's draw catches 26 of 30 |
-| Four-state reset check | passes on main's RTL (CI, r20) and on r20's final netlists of both levels |
-| Open | the partition's slew at four BIST address pins of the hunt macro (signoff/pending); clock gating in the partitions; release 1.1; the rest is listed in doc/release.rst, sections 4 and 6.3 |
-| Known weaknesses | the E3 subframe layout was typed from a reproduction of the G.707 figure, not from the Recommendation itself; the spacing-violation rewrite under full-rate ingress is stated (five cycles) but not tested; the top's last round moved 155 delay cells fed by partition outputs 3.8 to 141.7 um to sit beside their diodes (r20), and 21 gates too wide for the move keep a diode that may stand farther than 10 um; the partition's static drop moved between 0.154% and 0.574% over r13, r17, r18 and r20 with the same grid, untraced; test=reconfig fails at seed 6 (a line byte skipped after a change to E3, with no slip reported) and seed 15 (the test marks a channel disabled before its write completes) on the RTL before and after the mends of rows C7 to C9, not traced (runs/r20_main_layout.rst, section 6); the top's control mutant draw read 70% in r20, at its bar, against 85% in r18b |
+| Four-state reset check | passes on main's RTL (CI, r21) and on r21's final netlists of both levels |
+| Open | clock gating in the partitions; release 1.1; the rest is listed in doc/release.rst, sections 4 and 6.3 |
+| Known weaknesses | the E3 subframe layout was typed from a reproduction of the G.707 figure, not from the Recommendation itself; the spacing-violation rewrite under full-rate ingress is stated (five cycles) but not tested; the top's last round moved 155 delay cells fed by partition outputs 3.8 to 141.7 um to sit beside their diodes (r20 and r21), and 21 gates too wide for the move keep a diode that may stand farther than 10 um; the partition's static drop moved between 0.154% and 0.574% over r13, r17, r18 and r20 with the same grid, untraced; test=reconfig fails at seed 6 (a line byte skipped after a change to E3, with no slip reported) and seed 15 (the test marks a channel disabled before its write completes) on the RTL before and after the mends of rows C7 to C9, not traced (runs/r20_main_layout.rst, section 6); the top's control mutant draw read 70% in r20 and r21, at its bar, against 85% in r18b |
 
-signoff/pending holds one row: the partition's slew at four BIST
-address pins of `u_hunt_ram` (0.615 to 0.620 ns against the macro's
-0.5952 ns at slow). It stands there because its mend changes the
-partition's layout and so the top's, which was already in its build.
-The SDCs set
-no clock-path slew limit, so the project's own clock-slew check has
-nothing to judge.
+The project has no signoff/pending list: nothing of either level's
+sign-off is open. The SDCs set no clock-path slew limit, so the
+project's own clock-slew check has nothing to judge.
 
 ## Use
 
