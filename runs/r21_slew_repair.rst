@@ -175,7 +175,20 @@ floorplan checks                     pass at both levels
 7. Left as it was
 =================
 
-The testbench, its seeds and the known failures of test=reconfig at
-seeds 6 and 15 are those of r20 (runs/r20_main_layout.rst, section 6).
+The sign-off runs of r21 ran the testbench of r20. After them, the
+failure of test=reconfig at seed 6 (runs/r20_main_layout.rst, section
+6) was traced to the testbench. The new E3 line of channel 2 is fed
+faster than the mapper drains it until the bench reads IN_FRAME, so the
+slip buffer drops line byte 4262 at cycle 54480 and raises its overflow,
+and CHAN_STS read at cycle 56818 shows the slip. The bench kept that
+read in ``slip_from`` and ``slip_to`` with ``push_back()`` on an element
+of an array of queues, which Verilator 5.046 builds in a cleared
+temporary, so the read at cycle 70082 replaced it and the check at
+cycle 83088 found no slip. The records are now appended by assignment.
+With that change, the 12 runs pass at seed 1 and test=reconfig passes
+at seeds 2 to 16 except 15, whose failure (the test marks channel 1
+disabled before its write completes) is not traced. No RTL change
+followed.
+
 The step scripts of this run stand outside the repository, as r20's
 did.

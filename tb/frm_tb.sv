@@ -1159,9 +1159,12 @@ module frm_tb;
   endtask
 
   function automatic void note_status(int g, logic [31:0] data);
+    // Appended by assignment: Verilator 5.046 builds push_back() on an
+    // element of an array of queues in a cleared temporary, so each call
+    // kept only the newest record
     if (data[2]) begin
-      slip_from[g].push_back(status_read[g]);
-      slip_to[g].push_back(cycle);
+      slip_from[g] = {slip_from[g], status_read[g]};
+      slip_to[g]   = {slip_to[g], cycle};
     end
     status_read[g] = cycle;
   endfunction

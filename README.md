@@ -67,7 +67,9 @@ partition's first repair round, where the weak-driver step now finds
 bus pins and buffers the BIST address nets of the hunt macro in front
 of the macro (commit a9ae539), and the top's clock tree. The steps of
 `make signoff` were run side by side by a script rather than as one
-`make signoff`. No ECO script or patch is tied to one layout: every
+`make signoff`, and no single `make signoff` from an empty build folder
+has yet run on main, which is the run that counts for the design to be
+signed off. No ECO script or patch is tied to one layout: every
 repair round is a stage of the flow that make runs.
 
 ## Targets
@@ -112,11 +114,11 @@ each row names.
 | Release 1.1 | not made; its changes are on main (antenna figures in both abstracts, the top's flow in named steps, `s_axi_aclk` constrained at placement, the bench's multiplexer, the diodes behind partition outputs and the output-port buffers) |
 | Datapath mends | on main, with their checks in the testbench (rows C1 to C5, C7 and C8 of the design review) and the read-data registers of row C9, laid out in r20 and signed off in r21 |
 | Layout | run r21 at commit b920a36, on r20's stages from synthesis (commit 00fd3c6, the same RTL), restarted at the partition's first repair round and the top's clock tree: SIGNOFF PASS frm_part (30 passed), SIGNOFF PASS frm_top (31 passed); every own check of `make signoff` passed |
-| Testbench, 12 runs | all pass on main's RTL at seed 1 (r21 sign-off runs); test=reconfig fails at seeds 6 and 15 (known weaknesses) |
+| Testbench, 12 runs | all pass on main's RTL at seed 1 (r21 sign-off runs, and with the slip records appended by assignment in CI); test=reconfig passes at seeds 2 to 16 but 15 (known weakness) |
 | Mutants and coverage | in CI and in both sign-off runs; the partition's draw catches 26 of 30 |
 | Four-state reset check | passes on main's RTL (CI, r21) and on r21's final netlists of both levels |
 | Open | clock gating in the partitions; release 1.1; the rest is listed in doc/release.rst, sections 4 and 6.3 |
-| Known weaknesses | the E3 subframe layout was typed from a reproduction of the G.707 figure, not from the Recommendation itself; the spacing-violation rewrite under full-rate ingress is stated (five cycles) but not tested; the top's last round moved 155 delay cells fed by partition outputs 3.8 to 141.7 um to sit beside their diodes (r20 and r21), and 21 gates too wide for the move keep a diode that may stand farther than 10 um; the partition's static drop moved between 0.154% and 0.574% over r13, r17, r18 and r20 with the same grid, untraced; test=reconfig fails at seed 6 (a line byte skipped after a change to E3, with no slip reported) and seed 15 (the test marks a channel disabled before its write completes) on the RTL before and after the mends of rows C7 to C9, not traced (runs/r20_main_layout.rst, section 6); the top's control mutant draw read 70% in r20 and r21, at its bar, against 85% in r18b |
+| Known weaknesses | the E3 subframe layout was typed from a reproduction of the G.707 figure, not from the Recommendation itself; the spacing-violation rewrite under full-rate ingress is stated (five cycles) but not tested; the top's last round moved 155 delay cells fed by partition outputs 3.8 to 141.7 um to sit beside their diodes (r20 and r21), and 21 gates too wide for the move keep a diode that may stand farther than 10 um; the partition's static drop moved between 0.154% and 0.574% over r13, r17, r18 and r20 with the same grid, untraced; test=reconfig fails at seed 15 (the test marks a channel disabled before its write completes) on the RTL before and after the mends of rows C7 to C9, not traced (runs/r20_main_layout.rst, section 6); the top's control mutant draw read 70% in r20 and r21, at its bar, against 85% in r18b |
 
 The project has no signoff/pending list: nothing of either level's
 sign-off is open. The SDCs set no clock-path slew limit, so the
